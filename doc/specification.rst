@@ -51,7 +51,8 @@ kappa is a 16-bit two's complement fraction.
 In this document ``a >>> n`` is an arithmetic shift right that rounds toward
 minus infinity. A count ``n`` at or above the operand's width gives 0 or -1.
 ``a << n`` is exact. ``lsb(v)`` of a signed value is its number of redundant
-sign bits in a 40-bit field, 0 to 39 (39 for 0 and for -1).
+sign bits in a 40-bit field, 0 to 39 (39 for 0 and for -1), and ``lsb48(v)``
+the same in a 48-bit field, 0 to 47.
 
 Spinor word
 ~~~~~~~~~~~
@@ -184,7 +185,9 @@ block. Every component of every direction's term (spins 0 to 3 after
 reconstruction) is shifted right by ``E_s - e_n`` and summed exactly into a
 40-bit signed accumulator ``H`` at the weight ``2^(E_s - 30)``. A masked
 direction adds zero. The bound ``|H| < 3 x 2^35`` holds, so 40 bits never
-overflow.
+overflow. Note that the shift acts after spins 2 and 3 are formed, so a
+negated component is rounded as a negative value. Shifting ``g0`` and ``g1``
+before the reconstruction gives different low bits.
 
 Dr
 ~~
@@ -194,7 +197,7 @@ For each of the site's 24 real components:
 * ``R = (m_r << 15) >>> (E_s - e_r)``, the centre's r at the weight
   ``2^(E_s - 30)``,
 * ``T = (kappa x H) >>> 15``,
-* ``V = R - T``, a 40-bit signed value (``|V| < 2^38``).
+* ``V = R - T``, a 40-bit signed value (``|V| < 3 x 2^35 + 2^30 < 2^37``).
 
 The 24 values ``V`` are rescaled (below) with base exponent ``B = E_s``,
 which gives the Dr mantissas and the Dr exponent of the site. The Dr
@@ -229,20 +232,24 @@ the largest r exponent written since the start of the previous update pass
 has run. The engine keeps it in a register that is set to -128 by reset and
 at the start of each update pass and raised by every r exponent written.
 It bounds every r exponent in the block, and every Dr exponent is at most
-``E_ref + 7``, because ``|V| < 2^38``.
+``E_ref + 7``, because ``|V| < 2^37``.
 
 For each complex value of each site, as the rescaled Dr leaves the
 rescaling unit, with ``d`` the Dr mantissas, ``e_d`` the Dr exponent, ``c``
 the centre's r mantissas and ``e_r`` its exponent:
 
 * ``a_re = d_re c_re + d_im c_im``, ``a_im = d_re c_im - d_im c_re``,
-  shifted right by ``2 E_ref + 8 - e_d - e_r``,
-* ``n = d_re^2 + d_im^2``, shifted right by ``2 E_ref + 8 - 2 e_d``,
+  shifted right by ``2 E_ref + 14 - e_d - e_r``,
+* ``n = d_re^2 + d_im^2``, shifted right by ``2 E_ref + 14 - 2 e_d``,
 
 and the three results are added into 48-bit signed accumulators ``C_re``,
-``C_im`` and ``N``, which are cleared at the start of the Dr pass. A
-negative shift count is taken as 0; it cannot occur while the bounds above
-hold. The sums are exact integer additions, so their order is free.
+``C_im`` and ``N``, which are cleared at the start of the Dr pass. The offset of 14 is the
+least that keeps both counts at or above zero for ``e_d <= E_ref + 7``, and
+``N`` then stays below ``3 x 2^42``. The accumulators wrap at 48 bits, which
+cannot happen within these bounds. A negative count is taken as 0. It can
+occur only after a reset without a full LOAD_R, because reset sets
+``E_ref`` to -128 and keeps the r SRAM. The sums are exact integer
+additions, so their order is free.
 
 The reciprocal and alpha
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,22 +259,24 @@ The reciprocal and alpha
 weights of ``C`` and ``N`` are equal and cancel.
 
 If ``N = 0``, then ``a_re = a_im = 0``, ``e_a = 0`` and the engine's
-zero-norm status is set. Otherwise:
+zero-norm status is set. The status is cleared at the start of each RUN and
+by reset. Otherwise:
 
-#. ``n = lsb48(N) - 1``, the left shift that puts the leading one of ``N``
-   at bit 46, and ``F = (N << n)[46:31]``, an unsigned 16-bit value from 2^15
+#. ``n = lsb48(N)``, the left shift that puts the leading one of ``N`` at
+   bit 46, and ``F = (N << n)[46:31]``, an unsigned 16-bit value from 2^15
    to 2^16 - 1.
 #. Seed: ``j = F[14:9]`` and ``Y0 = floor(2^23 / (129 + 2j))``.
 #. Newton step: ``P = F x Y0`` (32 bits), ``Q = (2^32 - P) >> 15``, and
    ``Y1 = (Y0 x Q) >> 16`` (16 bits).
-#. ``m = min(lsb48(C_re), lsb48(C_im))``, where ``lsb48`` counts redundant
-   sign bits in a 48-bit field (0 to 47), and ``c = (C << m) >>> 32`` for
+#. ``m = min(lsb48(C_re), lsb48(C_im))`` and ``c = (C << m) >>> 32`` for
    both parts (16 bits).
 #. ``A = c x Y1`` for both parts (33-bit signed), and ``a = A >>> 16``.
 #. ``e_a = n - m + 1``.
 
 ``Y1`` never exceeds 65,535, because a Newton step from this seed
-approaches ``1 / F`` from below. ``e_a`` lies from -46 to 47.
+approaches ``1 / F`` from below. ``e_a`` lies from -46 to 47. When ``N``
+is not zero but ``c`` is, alpha is zero without the status, and the update
+pass treats it as a zero alpha.
 
 Update pass
 ~~~~~~~~~~~
@@ -276,7 +285,8 @@ For each site the update reads r, Dr, x and the exponent word. With ``P =
 alpha x r_i`` and ``Q = alpha x Dr_i`` (complex, exact, 34-bit parts at the
 weights ``2^(e_a + e_r - 30)`` and ``2^(e_a + e_d - 30)``):
 
-* x: ``E_x = max(e_x, e_a + e_r)``, or ``e_x`` when ``a_re = a_im = 0``.
+* x: ``E_x = max(e_x, e_a + e_r)``, or ``e_x`` when ``a_re = a_im = 0``
+  (a product shift count below zero then acts on a zero product).
   ``S = ((m_x << 15) >>> (E_x - e_x)) + (P >>> (E_x - e_a - e_r))``,
   rescaled with ``B = E_x``.
 * r: ``E_r = max(e_r, e_a + e_d)``, or ``e_r`` when ``a_re = a_im = 0``.
@@ -299,9 +309,12 @@ The engine is built so that rescaling of r and Dr can change from truncation
 to round-to-nearest-even by a late change. The rescaling unit is therefore
 an exponent stage over all 24 values followed by a shift stage. Under
 rounding, step 5 of rescaling rounds ``V_i / 2^k`` to the nearest integer,
-ties to even. If any rounded mantissa then equals 2^15, the exponent is
-raised by one and all 24 values are shifted and rounded again (``k + 1``).
-x keeps truncation.
+ties to even. Rounding acts only for ``k > 0``, since
+smaller counts are exact. If any rounded mantissa then reaches 2^15, the
+exponent is raised by one and all 24 values are shifted and rounded again
+(``k + 1``). At exponent 127 the values saturate instead and the exponent
+stays 127. A carry cannot follow the clamp at -128, because the values are
+then below 2^14. The dot products take the rounded Dr. x keeps truncation.
 
 Engine timing
 -------------

@@ -1,0 +1,17 @@
+SYNTH_THREADS := 8
+LAYOUT_THREADS := 8
+export SYNTH_THREADS
+
+# $(call synthesize,LOG): runs tools/synth.tcl with the settings in the environment
+synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# $(call layout,SCRIPT,LOG): runs one stage of the layout flow
+layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
+
+.PHONY: tool-versions

@@ -1,0 +1,54 @@
+{
+  "top": "ksap_engine",
+  "files": [
+    "rtl/ksap_pkg.sv",
+    "rtl/ksap_clock_gate.sv",
+    "rtl/ksap_sram_256x128.sv",
+    "rtl/ksap_sram_256x32.sv",
+    "rtl/ksap_projection.sv",
+    "rtl/ksap_lane.sv",
+    "rtl/ksap_site_accumulator.sv",
+    "rtl/ksap_rescale.sv",
+    "rtl/ksap_reciprocal.sv",
+    "rtl/ksap_dot_update.sv",
+    "rtl/ksap_read_registers.sv",
+    "rtl/ksap_sequencer.sv",
+    "rtl/ksap_engine_port.sv",
+    "rtl/ksap_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "bench": {
+    "top": "ksap_tb",
+    "instance": "dut.u_engine0",
+    "files": [
+      "rtl/ksap_sync.sv",
+      "rtl/ksap_reset_sync.sv",
+      "rtl/ksap_reset_tree.sv",
+      "rtl/ksap_stream_in.sv",
+      "rtl/ksap_broadcast.sv",
+      "rtl/ksap_result_chain.sv",
+      "rtl/ksap_result_fifo.sv",
+      "rtl/ksap_run_control.sv",
+      "rtl/ksap_apb_slave.sv",
+      "rtl/ksap_apb_regs.sv",
+      "rtl/ksap_cluster.sv",
+      "model/ksap_model.sv",
+      "tb/ksap_tb_pkg.sv",
+      "tb/ksap_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ksap_model.sv",
+  "platform": "asap7",
+  "flow": {"config": "flow/engine/settings.tcl", "sdc": ["constraints/engine_func.sdc"]},
+  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["From Architecture to Layout: Partitioned Memory Synthesis for Embedded Systems-on-Chip"]}
+}

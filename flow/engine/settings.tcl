@@ -1,0 +1,44 @@
+set design ksap_engine
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 0.92
+set core_size {}
+set core_margin 2.16
+set row_site asap7sc7p5t
+
+# macros
+set macro_channel 8.0
+set macro_halo 1.0
+set port_strip 15.0
+set spinor_order {u_r* u_x* u_dr*}
+set link_pattern u_link*
+set exponent_master fakeram7_256x32
+set sram_master fakeram_256x128
+
+# pins
+set pin_layer M5
+set pin_edge_margin 4.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_width {M5 0.12 M6 0.288}
+set strap_pitch {M5 5.4 M6 5.4}
+set sram_strap_pitch 2.7
+set sram_strap_offset 1.0
+
+# scan
+set sync_first_stage *.stage1*
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 0

@@ -1,7 +1,7 @@
 package ksap_pkg;
 
   // complex multiply-accumulate lanes, 1 to 3
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int SITE_CYCLES = 144 / LANES;
   localparam int DIRECTION_CYCLES = 18 / LANES;

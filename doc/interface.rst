@@ -14,7 +14,7 @@ Cluster ports
 Port               Dir    Width   Side   Description
 =================  =====  ======  =====  =============================================
 ``clk``            in     1       south  core clock, 800 MHz
-``rst_n``          in     1       south  core reset, active low, asynchronous assertion
+``rst_n``          in     1       south  core reset, active low, asynchronous to ``clk``
 ``ld_valid``       in     1       south  load beat valid
 ``ld_ready``       out    1       south  load beat accepted
 ``ld_data``        in     256     south  load beat
@@ -22,12 +22,12 @@ Port               Dir    Width   Side   Description
 ``res_ready``      in     1       south  result beat accepted
 ``res_data``       out    256     south  result beat
 ``pclk``           in     1       west   APB clock, 100 MHz, asynchronous to ``clk``
-``presetn``        in     1       west   APB reset, active low, asynchronous assertion
+``presetn``        in     1       west   APB reset, active low, asynchronous to ``pclk``
 ``apb_sel``        in     1       west   PSEL
 ``apb_enable``     in     1       west   PENABLE
 ``apb_write``      in     1       west   PWRITE
-``apb_addr``       in     12      west   PADDR, byte address, bits 1:0 ignored
-``apb_wdata``      in     32      west   PWDATA
+``apb_addr``       in     12      west   PADDR, byte address, bits 1:0 not read
+``apb_wdata``      in     32      west   PWDATA, bits 31:16 not read
 ``apb_rdata``      out    32      west   PRDATA
 ``apb_ready``      out    1       west   PREADY
 ``apb_slverr``     out    1       west   PSLVERR, valid while ``apb_ready`` is high
@@ -114,8 +114,10 @@ Bit      Condition
 3        an unload's MASK is not one-hot, or a load's MASK is zero
 =======  ====================================================================
 
-For RUN, FIRST, COUNT and MASK are ignored, and only LENGTH is checked. All
-conditions that hold set their bits. A discarded packet has no other effect.
+For RUN, FIRST, COUNT and MASK are ignored, and only LENGTH is checked. An
+unknown opcode sets bit 0 alone, because it has no length or mask rule. For
+a known opcode every condition that holds sets its bit. A discarded packet
+has no other effect.
 
 Ordering
 ~~~~~~~~
@@ -133,16 +135,19 @@ waits until every beat of the previous one has entered the result FIFO.
 
 The top holds a single credit count for the result FIFO, covering its free
 entries less the beats in flight, and grants credits only to the engine that
-holds the unload grant. ``res_ready`` may stay low for any time, and no beat
-is lost.
+holds the unload grant, exactly ``2 x COUNT`` of them, the first one cycle
+after the unload's header. ``res_ready`` may stay low for any time, and no
+beat is lost.
 
 A RUN waits until the previous RUN has completed and every engine that it
 starts is idle. At RUN the top captures ``ITERATIONS``, ``KAPPA`` and the set
 of started engines (those whose ``COLOUR_MASK`` bit equals ``COLOUR``), and
 holds them until the RUN completes. When every started engine is done,
 ``STATUS.DONE`` bits are set for the started engines, ``IRQ_STATUS.DONE`` is
-set and ``COLOUR`` flips. A RUN that starts no engine completes in this way
-at once. Engines of the other colour can be loaded and unloaded while a RUN
+set and ``COLOUR`` becomes the inverse of the colour captured at the start.
+A RUN that starts no engine completes in this way at once. ``ZERO_NORM`` bit
+``k`` takes the engine's zero-norm status when started engine ``k`` is done,
+and the bits of engines that the RUN did not start keep their values. Engines of the other colour can be loaded and unloaded while a RUN
 solves.
 
 Where requests meet
@@ -170,6 +175,10 @@ APB access while the core is in reset              ``apb_slverr``, writes have n
                                                    reads return 0
 Hardware colour flip and an APB write to CTRL      independent: CTRL holds no colour
 in the same cycle
+APB write to COLOUR in the cycle a RUN starts      refused with ``apb_slverr``, no effect
+Hardware sets an ERROR or IRQ_STATUS bit in the    the bit stays set
+cycle of a write of 1 to clear it
+APB write to STATUS, ZERO_NORM or ID               ignored, no ``apb_slverr``
 Site count that overruns the block                 discarded, ``ERROR`` bit 1
 =================================================  ==============================================
 
@@ -194,7 +203,8 @@ Offset   Name          Type  Reset    Contents
 0x00C    ZERO_NORM     RO    0        7:0 set for an engine whose last RUN saw
                                       ``|Dr|^2 = 0`` in any iteration
 0x010    ERROR         W1C   0        3:0 sticky packet errors (see Errors)
-0x014    ITERATIONS    RW    1        3:0 iterations a RUN, 1 to 8
+0x014    ITERATIONS    RW    1        3:0 iterations a RUN, 1 to 8 (bits
+                                      31:4 are neither written nor checked)
 0x018    KAPPA         RW    0        15:0 kappa, two's complement fraction
 0x01C    COLOUR_MASK   RW    0x5A     7:0 colour of each engine
 0x020    IRQ_STATUS    W1C   0        bit 0 DONE, set when a RUN completes
@@ -204,15 +214,21 @@ Offset   Name          Type  Reset    Contents
 ``irq`` is high while ``CTRL.IRQ_ENABLE`` and ``IRQ_STATUS.DONE`` are both
 set, synchronized into the ``pclk`` domain.
 
-An APB access raises a request into the ``clk`` domain in its setup phase
-and completes, with ``apb_ready`` high for one cycle, when the acknowledge
-has returned. An access takes about six ``pclk`` cycles.
+An APB access is recognized by its setup phase, in which address, direction
+and write data are captured. They are held while a request is raised into
+the ``clk`` domain, and the access completes, with ``apb_ready`` high for
+one cycle, when the acknowledge has returned. An access takes about six
+``pclk`` cycles. An access whose APB side already sees the core in reset
+completes in its first access cycle with ``apb_slverr`` and read data 0, and
+raises no request.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released
-synchronously, each through a two-stage synchronizer in its own domain.
+``rst_n`` and ``presetn`` are sampled by a two-stage synchronizer in their
+own domains, and both assertion and release act through it, because no scan
+flop of the kit has an asynchronous clear. Under ``test_mode`` the
+synchronized resets are held released.
 
 =========  ========================  =====================================================
 Reset      Minimum length            Effect of this reset alone
@@ -220,24 +236,31 @@ Reset      Minimum length            Effect of this reset alone
 rst_n      32 ``clk`` cycles, with   Every ``clk`` register and every engine returns to
            ``clk`` running           its reset state, and packets and beats in flight are
                                      dropped. ``ld_ready`` and ``res_valid`` are low from
-                                     two cycles after assertion until the engines' reset
-                                     has ended (at most 24 cycles after release). SRAM
+                                     the second edge after assertion, every top register
+                                     is cleared by the fifth, and ``ld_ready`` returns once
+                                     every engine has left reset (at most 32 cycles after
+                                     release). SRAM
                                      contents are kept. An APB access during which the
                                      APB side sees the core in reset ends with
                                      ``apb_slverr`` high.
 presetn    4 ``pclk`` cycles, with   The APB side returns to idle. ``apb_ready`` is low
-           ``pclk`` running          during the reset. A transfer cut by the reset has no
+           ``pclk`` running          from the third ``pclk`` edge after assertion until
+                                     release. A transfer cut by the reset has no
                                      effect if it was a read, and a write cut by it may
                                      or may not take effect. Core registers keep their
                                      values. ``irq`` is low until the reset ends.
 =========  ========================  =====================================================
 
-The 32-cycle length covers the synchronizer (2), the registered reset tree to
-the engines (3), the engine's root clock gate (2), its internal reset tree
-(2) and its deepest reset pipeline, and keeps the core reset flag high for
-at least four ``pclk`` cycles, so that the APB side sees it. The 4-cycle
-length covers the APB synchronizer and a full round trip of the request
-through the ``clk`` side (about eight ``clk`` cycles).
+Every register resets in one edge while its reset is low, so the top alone
+needs a pulse that the synchronizer samples low once. The 32-cycle length is
+set by the APB side and the engines: the core reset flag stays high as long
+as the pin is low, and 32 ``clk`` cycles (four ``pclk`` periods) are always
+seen by the flag's two-stage synchronizer in the ``pclk`` domain. Within the
+engine the reset passes two registers, and its root clock gate stays open
+while they hold the reset and for 16 cycles after. The 4-cycle length of
+``presetn`` covers its synchronizer and one reset edge. A request cut by it
+is dropped on the ``clk`` side when the request falls, and the APB side
+raises no new request until the old acknowledge has fallen.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``ld_ready`` is low and ``res_valid`` is low while the core is in reset, and

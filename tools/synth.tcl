@@ -30,7 +30,9 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GA
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages and hints guide the equivalence check, and the netlist is the same
+# byte for byte with or without them.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/hints
 
 # results
 report_results
@@ -40,3 +42,4 @@ report_estimate > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record $out/synth_registers.tsv
 write_netlist $out/synth.v
+write_hints $out/hints

@@ -15,3 +15,11 @@ tool-versions:
 	@eqcheck --version
 
 .PHONY: tool-versions
+
+# strict checks
+# $(call layout_checks,SCRIPT,LOG): one script under --no-guess, which stops at an SDC line that matches
+# nothing, a constraint gap or any other guess. STA-3592 is let pass because the stitched scan chains
+# leave the synthesized buffers of the scan outputs on nets named after those ports, and the netlist
+# writer renames them.
+layout_checks = CHECK_SCRIPT=$(1) laypnr --no-guess --allow STA-3592 -threads $(LAYOUT_THREADS) -no_splash \
+	-exit tools/check_run.tcl > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }

@@ -36,9 +36,17 @@ ENGINE_BUILD := build/engine
 ENGINE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))' 2>/dev/null)
 ENGINE_FLOW := flow/common/setup.tcl flow/engine/settings.tcl
 
+# the fast corner for hold from the clock tree on, and the typical one for the views
+sram_libs = $(foreach m,$(SRAM_MASTERS),$(LIB_DIR)/$(m).lib)
+ENGINE_FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(sram_libs)
+ENGINE_TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(sram_libs)
+
 engine-synth: $(ENGINE_BUILD)/synth.v
 engine-floorplan: $(ENGINE_BUILD)/2_6_scan_swap.odb
 engine-place: $(ENGINE_BUILD)/3_4_detail_place.odb
+engine-cts: $(ENGINE_BUILD)/4_2_cts_repair.odb
+engine-route: $(ENGINE_BUILD)/6_1_final.odb $(ENGINE_BUILD)/5_route.png
+engine-gds: $(ENGINE_BUILD)/6_1_final.gds
 
 $(ENGINE_BUILD):
 	mkdir -p $@
@@ -62,16 +70,28 @@ $(ENGINE_BUILD)/3_1_global_place.odb: $(ENGINE_BUILD)/2_6_scan_swap.odb constrai
 $(ENGINE_BUILD)/3_2_scan_stitch.odb: $(ENGINE_BUILD)/3_1_global_place.odb
 $(ENGINE_BUILD)/3_3_repair.odb: $(ENGINE_BUILD)/3_2_scan_stitch.odb constraints/engine_func.sdc
 $(ENGINE_BUILD)/3_4_detail_place.odb: $(ENGINE_BUILD)/3_3_repair.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/4_1_cts.odb: $(ENGINE_BUILD)/3_4_detail_place.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/4_2_cts_repair.odb: $(ENGINE_BUILD)/4_1_cts.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/5_1_global_route.odb: $(ENGINE_BUILD)/4_2_cts_repair.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/5_2_detail_route.odb: $(ENGINE_BUILD)/5_1_global_route.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/6_1_final.odb: $(ENGINE_BUILD)/5_2_detail_route.odb constraints/engine_func.sdc
 
 .SECONDEXPANSION:
 $(ENGINE_BUILD)/%.odb: flow/engine/$$(word 3,$$(subst _, ,$$*))$$(if $$(word 4,$$(subst _, ,$$*)),_$$(word 4,$$(subst _, ,$$*))).tcl $(ENGINE_FLOW)
-	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc \
+	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc FAST_LIBS="$(ENGINE_FAST_LIBS)" \
 	$(call layout,$<,$(ENGINE_BUILD)/$*.log)
 
 engine-check: $(ENGINE_BUILD)/3_4_detail_place.odb
 	python3 checks/engine_floorplan.py --floorplan $(ENGINE_BUILD)/2_1_floorplan.def \
 	    --placed $(ENGINE_BUILD)/3_4_detail_place.def --settings flow/engine/settings.tcl \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# SLVT share and the tree's latency and skew on the routed engine, with the views' parasitics
+engine-check-route: $(ENGINE_BUILD)/6_1_final.odb engine-views
+	python3 checks/engine_slvt.py --def $(ENGINE_BUILD)/6_1_final.def
+	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc FAST_LIBS="$(ENGINE_FAST_LIBS)" CHECK_STAGE=6_1_final \
+	CHECK_SPEF=$(ENGINE_VIEW_DIR)/ksap_engine_CORNER.spef $(call layout,checks/engine_clock_skew.tcl,$(ENGINE_BUILD)/clock_skew.log)
+	grep -E '^[a-z_]+ [-0-9a-z_. ]+$$' $(ENGINE_BUILD)/clock_skew.log
 
 engine-early: $(ENGINE_BUILD)/3_4_detail_place.odb
 	signoff run signoff/engine.toml --early $(ENGINE_BUILD)/3_4_detail_place.def --out build/signoff-early-engine
@@ -82,21 +102,60 @@ $(ENGINE_BUILD)/%.png: $(ENGINE_BUILD)/%.odb flow/engine/picture.tcl
 	PICTURE_DEF=$(ENGINE_BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/engine/picture.tcl > $(ENGINE_BUILD)/$*_picture.log 2>&1
 
-# hand-off views of the engine (LEF, Liberty, netlist, SPEF, SDC, GDS) are built from
-# the routed database by the stages that follow placement
-engine-views:
+# The fakeram macros have no layout in the kit, so their cells stay empty in the GDS.
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-check engine-early engine-picture engine-views
+$(ENGINE_BUILD)/6_1_final.gds: $(ENGINE_BUILD)/6_1_final.odb flow/common/gds.py
+	$(GDS_PYTHON) flow/common/gds.py --def $(ENGINE_BUILD)/6_1_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --empty 'fakeram.*' --out $@ \
+	    > $(ENGINE_BUILD)/6_1_final_gds.log 2>&1 || { tail -n 20 $(ENGINE_BUILD)/6_1_final_gds.log; exit 1; }
+
+$(ENGINE_BUILD)/5_route.png: $(ENGINE_BUILD)/6_1_final.odb flow/engine/route_picture.tcl
+	PICTURE_DEF=$(ENGINE_BUILD)/6_1_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/engine/route_picture.tcl > $(ENGINE_BUILD)/5_route_picture.log 2>&1
+
+# Hand-off views from the final database: abstract, netlist, GDS, constraints, and a
+# timing model and parasitics for each corner, each corner in a session of its own.
+ENGINE_VIEW_DIR := $(ENGINE_BUILD)/views
+ENGINE_VIEW_CORNERS := slow typical fast
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(ENGINE_FAST_LIBS),$(ENGINE_TYPICAL_LIBS)))
+
+engine-views: $(ENGINE_VIEW_DIR)/ksap_engine.lef $(ENGINE_VIEW_DIR)/ksap_engine.gds \
+              $(ENGINE_VIEW_DIR)/ksap_engine_func.sdc $(ENGINE_VIEW_DIR)/ksap_engine_shift.sdc \
+              $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_VIEW_DIR)/ksap_engine_$(corner).lib)
+
+$(ENGINE_VIEW_DIR):
+	mkdir -p $@
+
+$(ENGINE_VIEW_DIR)/ksap_engine_%.sdc: constraints/engine_%.sdc | $(ENGINE_VIEW_DIR)
+	cp $< $@
+
+# the constraints that the timing models are written from, without the ports' driving cell
+$(ENGINE_VIEW_DIR)/ksap_engine_model.sdc: constraints/engine_func.sdc | $(ENGINE_VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ENGINE_VIEW_DIR)/ksap_engine.gds: $(ENGINE_BUILD)/6_1_final.gds | $(ENGINE_VIEW_DIR)
+	cp $< $@
+
+$(ENGINE_VIEW_DIR)/ksap_engine.lef: $(ENGINE_BUILD)/6_1_final.odb flow/engine/abstract.tcl | $(ENGINE_VIEW_DIR)
+	BUILD=$(ENGINE_BUILD) VIEW_DIR=$(ENGINE_VIEW_DIR) $(call layout,flow/engine/abstract.tcl,$(ENGINE_VIEW_DIR)/abstract.log)
+
+$(ENGINE_VIEW_DIR)/ksap_engine_%.lib: $(ENGINE_BUILD)/6_1_final.odb $(ENGINE_VIEW_DIR)/ksap_engine_model.sdc flow/engine/timing_view.tcl
+	BUILD=$(ENGINE_BUILD) VIEW_DIR=$(ENGINE_VIEW_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" \
+	VIEW_SDC=$(ENGINE_VIEW_DIR)/ksap_engine_model.sdc $(call layout,flow/engine/timing_view.tcl,$(ENGINE_VIEW_DIR)/timing_$*.log)
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-gds engine-check engine-check-route engine-early engine-picture engine-views
 
 # cluster
 CLUSTER_BUILD := build/cluster
 CLUSTER_SDC := constraints/cluster_func.sdc
 # The engine's own module is left out, so that its instances bind to its Liberty cell.
 CLUSTER_RTL ?= $(filter-out rtl/ksap_engine.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["files"]))' 2>/dev/null))
-CLUSTER_FLOW := flow/common/setup.tcl flow/cluster/settings.tcl flow/cluster/netlist.tcl
+CLUSTER_FLOW := flow/common/setup.tcl flow/cluster/settings.tcl flow/cluster/queries.tcl
 
 # The engine is a hardened block here, timed by the views of its own flow.
-ENGINE_VIEWS ?= $(ENGINE_BUILD)
+ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
 ENGINE_LEF = $(ENGINE_VIEWS)/ksap_engine.lef
 ENGINE_SLOW_LIB = $(ENGINE_VIEWS)/ksap_engine_slow.lib
 
@@ -167,3 +226,152 @@ cluster-early: $(CLUSTER_BUILD)/3_4_detail_place.odb
 	    -D engine_views=$(ENGINE_VIEWS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-ir cluster-check-chains cluster-early
+
+# checks of the targets that sign-off does not measure
+include tools/checks.mk
+
+CHECK_BUILD := build/checks
+KIT_VERILOG := $(PLATFORM_DIR)/verilog
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["files"]))' 2>/dev/null)
+TURNAROUND_LIMIT := 28
+CHECK_NETLIST_STAGE ?= 3_4_detail_place
+
+# five outputs of each engine, with ce_in and we_in of its 19 SRAMs, and five cluster outputs
+ENGINE_CONTROLS := 43
+CLUSTER_CONTROLS := 349
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+# The kit's SRAM models OR the written word into the old one. The copies write it.
+$(CHECK_BUILD)/sram_%.v: $(KIT_VERILOG)/%.v | $(CHECK_BUILD)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+SRAM_MODELS := $(CHECK_BUILD)/sram_fakeram_256x128.v $(CHECK_BUILD)/sram_fakeram7_256x32.v
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same logic, so their models are
+# renamed copies, without the primitives that the RVT files already define.
+RVT_MODELS := $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+ICG_MODEL := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_copy = awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $(1) | \
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(2)/g' > $(3)
+$(CHECK_BUILD)/cells_L_%.v: $(KIT_VERILOG)/stdcell/%.v | $(CHECK_BUILD)
+	$(call cell_copy,$<,L,$@)
+$(CHECK_BUILD)/cells_SL_%.v: $(KIT_VERILOG)/stdcell/%.v | $(CHECK_BUILD)
+	$(call cell_copy,$<,SL,$@)
+CELL_MODELS := $(RVT_MODELS) $(foreach vt,L SL,$(patsubst $(KIT_VERILOG)/stdcell/%,$(CHECK_BUILD)/cells_$(vt)_%,$(RVT_MODELS)))
+
+file_list = printf '%s\n' $(1) > $(2)
+
+# Every simulation runs again on each call, so that a stopped run is never read twice. Synthesis and
+# layout are not started from here, and their results are taken as they stand.
+
+# turnaround, from the last Dr write to the first x or r write, with every engine solving two iterations
+check-turnaround: $(CHECK_BUILD)/turnaround.log checks/turnaround.py
+	python3 checks/turnaround.py --log $< --limit $(TURNAROUND_LIMIT) --engines 8 | tee $(CHECK_BUILD)/turnaround.txt
+
+$(CHECK_BUILD)/turnaround.log: $(DESIGN_RTL) $(SRAM_MODELS) tb/ksap_tb_pkg.sv checks/turnaround_tb.sv FORCE | $(CHECK_BUILD)
+	$(call file_list,$(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) tb/ksap_tb_pkg.sv checks/turnaround_tb.sv,$(@:.log=.f))
+	$(call simulate,$(@:.log=.f),turnaround_tb,$@)
+
+# no control output unknown after both resets at their minimum lengths, on the RTL and the engine's netlist
+check-xprop: $(CHECK_BUILD)/xprop.log checks/xprop.py
+	python3 checks/xprop.py --log $< --watched $(CLUSTER_CONTROLS) | tee $(CHECK_BUILD)/xprop.txt
+
+check-xprop-netlist: $(CHECK_BUILD)/xprop_engine_netlist.log checks/xprop.py
+	python3 checks/xprop.py --log $< --watched $(ENGINE_CONTROLS) | tee $(CHECK_BUILD)/xprop_engine_netlist.txt
+
+$(CHECK_BUILD)/xprop.log: $(DESIGN_RTL) $(SRAM_MODELS) checks/xprop_monitor.sv checks/xprop_tb.sv FORCE | $(CHECK_BUILD)
+	$(call file_list,$(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) checks/xprop_monitor.sv checks/xprop_tb.sv,$(@:.log=.f))
+	$(call simulate,$(@:.log=.f),xprop_tb,$@)
+
+XPROP_NETLIST ?= $(ENGINE_BUILD)/synth.v
+
+$(CHECK_BUILD)/xprop_engine_netlist.log: $(CELL_MODELS) $(SRAM_MODELS) checks/xprop_monitor.sv checks/xprop_engine_tb.sv FORCE \
+		| $(CHECK_BUILD)
+	@test -f $(XPROP_NETLIST) || { echo "no $(XPROP_NETLIST)"; exit 1; }
+	$(call file_list,$(CELL_MODELS) $(SRAM_MODELS) $(XPROP_NETLIST) checks/xprop_monitor.sv checks/xprop_engine_tb.sv,$(@:.log=.f))
+	$(call simulate,$(@:.log=.f),xprop_engine_tb,$@,$(NETLIST_SIMULATION))
+
+# scan shift through every chain of the stitched netlists
+check-scan-shift: $(CHECK_BUILD)/scan_shift_engine.log checks/scan_shift.py
+	python3 checks/scan_shift.py --level engine --log $< --engine-report $(ENGINE_BUILD)/3_2_scan_stitch.rpt \
+	    | tee $(CHECK_BUILD)/scan_shift_engine.txt
+
+check-scan-shift-cluster: $(CHECK_BUILD)/scan_shift_cluster.log checks/scan_shift.py
+	python3 checks/scan_shift.py --level cluster --log $< --engine-report $(ENGINE_BUILD)/3_2_scan_stitch.rpt \
+	    --cluster-report $(CLUSTER_BUILD)/3_2_scan_stitch.rpt | tee $(CHECK_BUILD)/scan_shift_cluster.txt
+
+$(CHECK_BUILD)/%_netlist.v: flow/common/write_netlist.tcl FORCE | $(CHECK_BUILD)
+	@test -f build/$*/$(CHECK_NETLIST_STAGE).odb || { echo "no build/$*/$(CHECK_NETLIST_STAGE).odb"; exit 1; }
+	BUILD=build/$* NETLIST_STAGE=$(CHECK_NETLIST_STAGE) NETLIST_OUT=$@ $(call write_netlist,$(@:.v=.log))
+
+SCAN_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_BUILD)/engine_netlist.v checks/scan_shift_chain.sv
+
+$(CHECK_BUILD)/scan_shift_engine.log: $(SCAN_FILES) checks/scan_shift_engine_tb.sv
+	$(call file_list,$(SCAN_FILES) checks/scan_shift_engine_tb.sv,$(@:.log=.f))
+	$(call simulate,$(@:.log=.f),scan_shift_engine_tb,$@,$(NETLIST_SIMULATION))
+
+$(CHECK_BUILD)/scan_shift_cluster.log: $(SCAN_FILES) $(CHECK_BUILD)/cluster_netlist.v checks/scan_shift_cluster_tb.sv
+	$(call file_list,$(SCAN_FILES) $(CHECK_BUILD)/cluster_netlist.v checks/scan_shift_cluster_tb.sv,$(@:.log=.f))
+	$(call simulate,$(@:.log=.f),scan_shift_cluster_tb,$@,$(NETLIST_SIMULATION))
+
+# one simulation at a time, since each takes four threads
+target-checks: check-turnaround check-xprop check-xprop-netlist check-scan-shift check-scan-shift-cluster
+.NOTPARALLEL: target-checks
+
+FORCE:
+
+.PHONY: check-turnaround check-xprop check-xprop-netlist check-scan-shift check-scan-shift-cluster target-checks FORCE
+
+# ci
+CI_BUILD := build/ci
+comma := ,
+
+# Set CI_MUTANTS=1 once the bench passes at both levels, so that every landing also runs the mutants.
+CI_MUTANTS ?=
+CI_FUNCTION := lock,design,bench$(if $(CI_MUTANTS),$(comma)mutants)
+
+ci: ci-engine-function ci-cluster-function ci-engine-checks engine-equiv ci-engine-early ci-cluster-early \
+    ci-engine-floorplan
+
+ci-engine-function:
+	time signoff run signoff/engine.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/engine-function
+
+ci-cluster-function:
+	time signoff run signoff/cluster.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/cluster-function \
+	    -D engine_views=$(ENGINE_VIEWS)
+
+# constraint gaps and unmatched constraints in both modes, legal placement and macros,
+# supply pins, and the netlist for the equivalence check
+ci-engine-checks: $(ENGINE_BUILD)/3_4_detail_place.v
+
+$(ENGINE_BUILD)/3_4_detail_place.v: flow/engine/ci_checks.tcl $(ENGINE_BUILD)/3_4_detail_place.odb \
+    constraints/engine_func.sdc constraints/engine_shift.sdc $(ENGINE_FLOW)
+	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc ENGINE_SHIFT_SDC=constraints/engine_shift.sdc \
+	$(call layout_checks,$<,$(ENGINE_BUILD)/ci_checks.log)
+
+include tools/eqcheck.mk
+
+ci-# SLVT share and the tree's latency and skew on the routed engine, with the views' parasitics
+engine-check-route: $(ENGINE_BUILD)/6_1_final.odb engine-views
+	python3 checks/engine_slvt.py --def $(ENGINE_BUILD)/6_1_final.def
+	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc FAST_LIBS="$(ENGINE_FAST_LIBS)" CHECK_STAGE=6_1_final \
+	CHECK_SPEF=$(ENGINE_VIEW_DIR)/ksap_engine_CORNER.spef $(call layout,checks/engine_clock_skew.tcl,$(ENGINE_BUILD)/clock_skew.log)
+	grep -E '^[a-z_]+ [-0-9a-z_. ]+$$' $(ENGINE_BUILD)/clock_skew.log
+
+engine-early: $(ENGINE_BUILD)/3_4_detail_place.odb
+	time signoff run signoff/engine.toml --early $(ENGINE_BUILD)/3_4_detail_place.def --out $(CI_BUILD)/engine-early
+
+# The cluster is judged on its synthesized netlist, which CI does not place, against the
+# engine's timing views of every corner.
+ci-cluster-early: $(CLUSTER_BUILD)/synth.v $(foreach corner,slow typical fast,$(ENGINE_VIEWS)/ksap_engine_$(corner).lib)
+	time signoff run signoff/cluster.toml --early $(CLUSTER_BUILD)/synth.v --out $(CI_BUILD)/cluster-early \
+	    -D engine_views=$(ENGINE_VIEWS)
+
+ci-engine-floorplan: $(ENGINE_BUILD)/3_4_detail_place.odb
+	python3 checks/engine_floorplan.py --floorplan $(ENGINE_BUILD)/2_1_floorplan.def \
+	    --placed $(ENGINE_BUILD)/3_4_detail_place.def --settings flow/engine/settings.tcl \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) > $(ENGINE_BUILD)/floorplan_check.log || { cat $(ENGINE_BUILD)/floorplan_check.log; exit 1; }
+
+.PHONY: ci ci-engine-function ci-cluster-function ci-engine-checks ci-engine-early ci-cluster-early ci-engine-floorplan

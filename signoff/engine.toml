@@ -3,8 +3,8 @@ design = "designs/engine.json"
 
 [files]
 synth = "build/engine/synth.v"
-def = "build/engine/6_final.def"
-gds = "build/engine/6_final.gds"
+def = "build/engine/6_1_final.def"
+gds = "build/engine/6_1_final.gds"
 
 [timing]
 max_slew_ns = 0.32
@@ -42,7 +42,15 @@ name = "fakeram_256x128"
 name = "fakeram7_256x32"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the two chains stitched by the layout flow"
+reason = "scan flops are swapped in and the two chains stitched by the layout flow, and scan_en reaches the test enable of every clock gate that synthesis inferred"
+
+# The engine's power is that of u_engine0 in the cluster bench, over the solve of the
+# workload run.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "solve_start_ns"
+to_ns = "solve_end_ns"

@@ -42,3 +42,26 @@ set max_routing_layer M6
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
+
+# clock tree
+set root_gate u_root_gate.u_cell
+set min_clock_layer M4
+set clock_max_skew 30
+set clock_max_slew 60
+set sram_clock_pin clk
+set sram_clock_lead 60
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+set sram_clock_max_skew 10
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10}
+set congestion_iterations 100
+
+# fill, of each threshold flavour, since a gap takes the implant of its neighbours
+set filler_cells {}
+foreach flavour {L SL R} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]

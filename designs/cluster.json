@@ -62,6 +62,8 @@
     "files": [
       "model/ksap_model.sv",
       "tb/ksap_tb_pkg.sv",
+      "tb/ksap_tb_if.sv",
+      "tb/ksap_bench_pkg.sv",
       "tb/ksap_tb.sv"
     ],
     "inc": [],
@@ -69,7 +71,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1 +iterations=8 +iterations2=1",
+      "+test=random +seed=2 +iterations=2 +iterations2=7",
+      "+test=random +seed=3 +iterations=6 +iterations2=3",
+      "+test=random +seed=6 +iterations=4 +iterations2=5",
+      "+test=edges +seed=1",
+      "+test=results +seed=1",
+      "+test=ordering +seed=1",
+      "+test=zero +seed=1",
+      "+test=apb +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset_cdc +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

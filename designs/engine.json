@@ -17,9 +17,22 @@
     "rtl/ksap_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "bench": {
     "top": "ksap_tb",
     "instance": "dut.u_engine0",
@@ -37,18 +50,46 @@
       "rtl/ksap_cluster.sv",
       "model/ksap_model.sv",
       "tb/ksap_tb_pkg.sv",
+      "tb/ksap_tb_if.sv",
+      "tb/ksap_bench_pkg.sv",
       "tb/ksap_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1 +iterations=8 +iterations2=1",
+      "+test=random +seed=2 +iterations=2 +iterations2=7",
+      "+test=random +seed=3 +iterations=6 +iterations2=3",
+      "+test=random +seed=6 +iterations=4 +iterations2=5",
+      "+test=edges +seed=1",
+      "+test=results +seed=1",
+      "+test=ordering +seed=1",
+      "+test=zero +seed=1",
+      "+test=apb +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset_cdc +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ksap_model.sv",
   "platform": "asap7",
-  "flow": {"config": "flow/engine/settings.tcl", "sdc": ["constraints/engine_func.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["From Architecture to Layout: Partitioned Memory Synthesis for Embedded Systems-on-Chip"]}
+  "flow": {
+    "config": "flow/engine/settings.tcl",
+    "sdc": [
+      "constraints/engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "From Architecture to Layout: Partitioned Memory Synthesis for Embedded Systems-on-Chip"
+    ]
+  }
 }

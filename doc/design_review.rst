@@ -11,11 +11,11 @@ cluster testbench) or the flow run that covers the case.
 Case   Failing case                                           Severity  Fix                                              Covered by
 =====  =====================================================  ========  ===============================================  ===============================
 R1     The root clock gate is closed while the core reset is  high      The gate is open while the engine's reset is     four-state reset simulation;
-       asserted, so engine registers never see the reset and            asserted and for 16 cycles after it. Minimum     bench ``test=resets``
+       asserted, so engine registers never see the reset and            asserted and for 16 cycles after it. Minimum     bench ``test=reset``
        the first load starts from an unknown state. A reset             ``rst_n`` length covers synchronizer, reset
        in mid-solve closes the gate before deeper registers             tree, gate and deepest reset pipeline.
        are reset.
-R2     Two unloads drive the result OR chain at once, and     high      An engine is busy until its last beat has left   bench ``test=unloads``
+R2     Two unloads drive the result OR chain at once, and     high      An engine is busy until its last beat has left   bench ``test=results``
        beats in flight are lost when ``res_ready`` falls. A             the chain. One unload is in flight at a time,
        load overwrites r under an unload.                               against credits from a result FIFO of 8 beats
                                                                         or more. Three-beat skid buffer on the load
@@ -23,7 +23,7 @@ R2     Two unloads drive the result OR chain at once, and     high      An engin
 R3     START over APB is not ordered behind the loads, so     high      RUN is a load-stream opcode, ordered behind the  bench ``test=ordering``
        the Dr pass reads sites that are not loaded yet.                 packets ahead of it. APB holds configuration,
                                                                         status and a load-idle bit.
-R4     A bad header can't be skipped, because its length      medium    The header carries the payload length. An        bench ``test=errors``
+R4     A bad header can't be skipped, because its length      medium    The header carries the payload length. An        bench ``test=edges`` 
        depends on its opcode. A site range past 255 wraps,              unknown opcode, a bad range, a wrong length or
        and a two-hot unload mask puts two engines on the                a bad mask is discarded by its length and sets
        chain.                                                           a sticky error bit.
@@ -40,11 +40,11 @@ R7     The plan's units need about 45,000 cells an engine,    high      The upda
 R8     The idle ratio at SS 100 C is set by leakage and the   medium    LVT first, SLVT only where slack needs it. The   idle-ratio and SLVT-share
        ungated top, about 18%.                                          top's stream and chain registers are gated by    scripts on the routed cluster
                                                                         their valid bits.
-R9     A core reset clears the APB read data while the APB    medium    The ``clk`` side's acknowledge and read-data     bench ``test=resets``
+R9     A core reset clears the APB read data while the APB    medium    The ``clk`` side's acknowledge and read-data     bench ``test=reset_cdc``
        side captures it.                                                holding registers are cleared when the request
                                                                         falls, not by the core reset. An access during
                                                                         a core reset ends with ``apb_slverr``.
-S1     Result credits have no owner between two unloads: a    high      One credit count in the top, covering FIFO       bench ``test=unloads``
+S1     Result credits have no owner between two unloads: a    high      One credit count in the top, covering FIFO       bench ``test=results``
        second engine sends eight beats into a full FIFO and             entries and beats in flight, granted only to
        the first engine's next unload hangs.                            the engine that holds the unload grant.
 S2     A packet right behind RUN sees the engine idle,        high      The top keeps a busy bit for each engine, set    bench ``test=ordering``
@@ -55,7 +55,7 @@ S3     APB writes during a solve change its kappa, and a      medium    RUN capt
        the hardware's colour flip.                                      and writes to it are refused during a RUN.
 S4     LOAD_R writes the whole exponent word and destroys     medium    LOAD_R reads the exponent word and writes it     bench ``test=zero``
        the x exponent of an x that has not been unloaded.               back with only the r byte replaced.
-S5     Valid-gated result-chain registers keep old data, so   medium    Every chain stage ANDs the upstream data with    bench ``test=unloads``
+S5     Valid-gated result-chain registers keep old data, so   medium    Every chain stage ANDs the upstream data with    bench ``test=results``
        an upstream engine's last beat is ORed into the next             its valid, and the local data with grant and
        unload.                                                          valid, before the OR. Engine result data is
                                                                         zero while its valid is low.

@@ -195,7 +195,7 @@ Offset   Name          Type  Reset    Contents
 0x000    CTRL          RW    0        bit 0 IRQ_ENABLE
 0x004    COLOUR        RW    0        bit 0 current colour; writes refused
                                       during a RUN
-0x008    STATUS        RO    0        7:0 BUSY for each engine, 15:8 DONE for
+0x008    STATUS        RO    see      7:0 BUSY for each engine, 15:8 DONE for
                                       each engine (started engines of the last
                                       completed RUN, cleared at RUN start),
                                       16 COLOUR, 17 LOAD_IDLE (no packet in the
@@ -210,6 +210,8 @@ Offset   Name          Type  Reset    Contents
 0x020    IRQ_STATUS    W1C   0        bit 0 DONE, set when a RUN completes
 0x024    ID            RO    see      0x4B534150
 =======  ============  ====  =======  ==========================================
+
+STATUS reads 0x0002_0000 after reset, because the load path is then idle.
 
 ``irq`` is high while ``CTRL.IRQ_ENABLE`` and ``IRQ_STATUS.DONE`` are both
 set, synchronized into the ``pclk`` domain.

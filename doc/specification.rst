@@ -149,14 +149,14 @@ backward term) the projection ``(1 + sg gamma_mu) psi`` has two independent
 spins ``h0`` and ``h1``, each of three colours, and its spins 2 and 3 follow
 from them. With ``psi0`` to ``psi3`` the four spins of the neighbour:
 
-======  ======================  ======================  ===========  ===========
-``mu``  ``h0``                  ``h1``                  spin 2       spin 3
-======  ======================  ======================  ===========  ===========
+======  ======================  ======================  ============  ============
+``mu``  ``h0``                  ``h1``                  spin 2        spin 3
+======  ======================  ======================  ============  ============
 0       ``psi0 + sg i psi3``    ``psi1 + sg i psi2``    ``-sg i g1``  ``-sg i g0``
 1       ``psi0 - sg psi3``      ``psi1 + sg psi2``      ``sg g1``     ``-sg g0``
 2       ``psi0 + sg i psi2``    ``psi1 - sg i psi3``    ``-sg i g0``  ``sg i g1``
 3       ``psi0 + sg psi2``      ``psi1 + sg psi3``      ``sg g0``     ``sg g1``
-======  ======================  ======================  ===========  ===========
+======  ======================  ======================  ============  ============
 
 Here ``g0`` and ``g1`` are ``h0`` and ``h1`` after multiplication by the
 link (below). Spins 0 and 1 of the term are ``g0`` and ``g1``. The table

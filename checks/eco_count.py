@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import collections
 import gzip
 import hashlib
 import random
@@ -232,12 +231,17 @@ def input_pins(netlist, cell):
     return [pin for pin in cell["pins"] if dirs[base_pin(pin)] == "input"]
 
 
-def simulate(netlist):
+def simulate(netlist, leaves):
     library = netlist["library"]
     cells = netlist["cells"]
     drivers = netlist["drivers"]
     values = {"1'b0": 0, "1'b1": MASK}
+    support = {"1'b0": 0, "1'b1": 0}
     states = {}
+
+    def leaf(net, key):
+        values[net] = leaf_value(key)
+        support[net] = 1 << leaves.setdefault(key, len(leaves))
 
     def state_of(name):
         if name not in states:
@@ -254,7 +258,7 @@ def simulate(netlist):
                 stack.pop()
                 continue
             if net in netlist["inputs"]:
-                values[net] = leaf_value("input " + net)
+                leaf(net, "input " + net)
                 stack.pop()
                 continue
             if net not in drivers:
@@ -266,10 +270,11 @@ def simulate(netlist):
                 state = state_of(name)
                 first, second = info["state"]
                 values[net] = info["compiled"][pin]({first: state, second: ~state & MASK}) & MASK
+                support[net] = 1 << leaves.setdefault("state " + register_name(name), len(leaves))
                 stack.pop()
                 continue
             if cell["kind"] in ("macro", "gate"):
-                values[net] = leaf_value(f"{cell['kind']} {register_name(name)} {pin}")
+                leaf(net, f"{cell['kind']} {register_name(name)} {pin}")
                 stack.pop()
                 continue
             pending = [cell["pins"][p] for p in input_pins(netlist, cell) if cell["pins"][p] not in values]
@@ -282,6 +287,9 @@ def simulate(netlist):
             visiting.discard(net)
             arguments = {base_pin(p): values[cell["pins"][p]] for p in input_pins(netlist, cell)}
             values[net] = info["compiled"][pin](arguments) & MASK
+            support[net] = 0
+            for p in input_pins(netlist, cell):
+                support[net] |= support[cell["pins"][p]]
             stack.pop()
         return values[start]
 
@@ -331,11 +339,16 @@ def simulate(netlist):
         endpoints["port " + port] = (None, resolve(port))
     outputs = {}
     for name, cell in cells.items():
+        if cell["kind"] == "gate":
+            for pin in sorted(input_pins(netlist, cell)):
+                net = cell["pins"][pin]
+                if pin != "CLK":
+                    outputs.setdefault(name, []).append((pin, resolve(net), support.get(net, 0)))
         if cell["kind"] == "logic":
             for pin in cell["pins"]:
                 if library[cell["master"]]["dirs"][base_pin(pin)] == "output":
                     value = resolve(cell["pins"][pin])
-                    outputs.setdefault(name, []).append(min(value, ~value & MASK))
+                    outputs.setdefault(name, []).append((min(value, ~value & MASK), support[cell["pins"][pin]]))
     netlist["endpoints"] = endpoints
     netlist["functions"] = {name: tuple(sorted(found)) for name, found in outputs.items()}
 
@@ -384,8 +397,9 @@ def main():
         library = read_liberty(args.lib)
         base = read_netlist(args.base, library)
         patched = read_netlist(args.patched, library)
-        simulate(base)
-        simulate(patched)
+        leaves = {}
+        simulate(base, leaves)
+        simulate(patched, leaves)
     except CountError as error:
         print(f"eco_count: {error}", file=sys.stderr)
         return 2
@@ -414,28 +428,31 @@ def main():
               file=sys.stderr)
         return 2
 
-    # fan-in cones of the listed registers, and cells of the base cones that the patched netlist lacks
-    registers = {patched["endpoints"][key][0] for key in listed} - {None}
+    # fan-in cones of the listed registers: cells without a twin of equal function and
+    # support in the other netlist are new or removed, the rest can stay in place
     cone = fanin_cone(patched, [net for key in listed for net in endpoint_nets(patched, key)])
     base_cone = fanin_cone(base, [net for key in listed if key in base["endpoints"]
                                   for net in endpoint_nets(base, key)])
     base_functions = set(base["functions"].values())
     patched_functions = set(patched["functions"].values())
+    new = {name for name in cone if patched["functions"].get(name) not in base_functions}
     removed = {name for name in base_cone if base["functions"].get(name) not in patched_functions}
-    reused = {name for name in cone if patched["functions"].get(name) in base_functions}
 
     total = len(base["cells"])
-    count = len(registers) + len(cone) + len(removed)
+    count = len(new) + len(removed)
     share = 100.0 * count / total
+    bound = len(cone) + len(removed)
 
     print(f"base_instances {total}")
     print(f"patched_instances {len(patched['cells'])}")
     print(f"listed_registers {len(listed)}")
-    print(f"differing_in_simulation {len(differing)}")
+    print(f"registers_differing_in_simulation {len(differing)}")
     print(f"cone_cells {len(cone)}")
-    print(f"cone_cells_with_a_base_function {len(reused)}")
     print(f"base_cone_cells {len(base_cone)}")
+    print(f"new_cells {len(new)}")
     print(f"removed_cells {len(removed)}")
+    print(f"cone_bound_instances {bound}")
+    print(f"cone_bound_share_pct {100.0 * bound / total:.2f}")
     print(f"eco_changed_instances {count}")
     print(f"eco_changed_share_pct {share:.2f}")
     if args.list:
@@ -443,7 +460,8 @@ def main():
             for key in sorted(listed):
                 handle.write(f"register {key} {'differs' if key in differing else 'listed'}\n")
             for name in sorted(cone):
-                handle.write(f"cell {name.lstrip(chr(92))} {patched['cells'][name]['master']}\n")
+                state = "new" if name in new else "kept"
+                handle.write(f"{state} {name.lstrip(chr(92))} {patched['cells'][name]['master']}\n")
             for name in sorted(removed):
                 handle.write(f"removed {name.lstrip(chr(92))} {base['cells'][name]['master']}\n")
     if share >= args.limit:

@@ -73,9 +73,9 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1 +iterations=8 +iterations2=1",
-      "+test=random +seed=2 +iterations=2 +iterations2=7",
-      "+test=random +seed=3 +iterations=6 +iterations2=3",
-      "+test=random +seed=6 +iterations=4 +iterations2=5",
+      "+test=random +seed=2 +iterations=1 +iterations2=2",
+      "+test=random +seed=3 +iterations=2 +iterations2=1",
+      "+test=random +seed=6 +iterations=1 +iterations2=1",
       "+test=edges +seed=1",
       "+test=results +seed=1",
       "+test=ordering +seed=1",

@@ -106,10 +106,12 @@ module ksap_dot_update
   end
 
   // alignment of the site's terms to 2^(2 E_ref + 14 - 30)
+  // the counts range from -496 to 524 and are formed in 11 bits, because 10 bits wrap the largest
+  // ones to small counts
   always_ff @(posedge clk) begin
     if (dot_start) begin
-      shift_c <= shift_count(10'sd2 * 10'(reference) + 10'sd14 - 10'(dot_e_d) - 10'(dot_e_r));
-      shift_n <= shift_count(10'sd2 * 10'(reference) + 10'sd14 - 10'sd2 * 10'(dot_e_d));
+      shift_c <= shift_count(11'sd2 * 11'(reference) + 11'sd14 - 11'(dot_e_d) - 11'(dot_e_r));
+      shift_n <= shift_count(11'sd2 * 11'(reference) + 11'sd14 - 11'sd2 * 11'(dot_e_d));
     end
   end
 

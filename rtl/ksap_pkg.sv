@@ -52,11 +52,11 @@ package ksap_pkg;
     return count;
   endfunction
 
-  // a signed 10-bit shift count limited to 0 to 63
-  function automatic logic [5:0] shift_count(logic signed [9:0] count);
+  // a signed shift count limited to 0 to 63
+  function automatic logic [5:0] shift_count(logic signed [10:0] count);
     if (count < 0) begin
       return 6'd0;
-    end else if (count > 10'sd63) begin
+    end else if (count > 11'sd63) begin
       return 6'd63;
     end
     return count[5:0];

@@ -492,17 +492,27 @@ module ksap_sequencer
   assign x_write = word_kind == JOB_X && word_write != 3'b000;
   assign dr_write = word_kind == JOB_DR && word_write != 3'b000;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // the checks start in the cycle after the first reset edge, because the engine reset
+  // arrives some cycles after the pin reset and the state before it is random or unknown
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) reset_seen && rst_n |->
     3'(neighbour_read_q) + 3'(centre_read_q) + 3'(r_read_update_q) + 3'(r_write) + 3'(port_r_ce != 3'b000) <= 3'd1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) reset_seen && rst_n |->
     2'(x_read_update_q) + 2'(x_write) + 2'(port_x_ce != 3'b000) <= 2'd1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) reset_seen && rst_n |->
     !(dr_read_update_q && dr_write));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) reset_seen && rst_n |->
     3'(exp_read_q) + 3'(r_read_update_q) + 3'(exp_write) + 3'(port_exp_ce) <= 3'd1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) reset_seen && rst_n |->
     !(neighbour_read_q && port_link_we != 9'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) reset_seen && rst_n |->
     !solving || (port_link_we == 9'd0 && port_r_ce == 3'b000 && port_x_ce == 3'b000 && !port_exp_ce));
 
   // lane commands

@@ -65,8 +65,17 @@ module ksap_site_accumulator
   logic [1:0][39:0]       sum_high;
 
   // the row goes to spin a and, reconstructed, to spin 2 or 3
-  assign g_re = row_re[row_lane];
-  assign g_im = row_im[row_lane];
+  always_comb begin
+    g_re = row_re[0];
+    g_im = row_im[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (row_lane == 2'(l)) begin
+        g_re = row_re[l];
+        g_im = row_im[l];
+      end
+    end
+  end
+
   assign target_upper = row_spin ^ (row_mu < 2'd2);
   assign rotate = (row_mu == 2'd0) || (row_mu == 2'd2);
   assign negate = !row_backward ^ ((row_mu == 2'd0) || (((row_mu == 2'd1) || (row_mu == 2'd2)) && !row_spin));

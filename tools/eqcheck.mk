@@ -1,6 +1,6 @@
 # engine netlist against its RTL
 EQUIV_NETLIST ?= $(ENGINE_BUILD)/3_4_detail_place.v
-EQUIV_DIR ?= build/ci/engine-equiv
+EQUIV_DIR ?= $(CI_BUILD)/engine-equiv
 EQUIV_BUDGET_S ?= 900
 EQUIV_THREADS ?= 8
 

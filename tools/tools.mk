@@ -5,6 +5,9 @@ export SYNTH_THREADS
 # $(call synthesize,LOG): runs tools/synth.tcl with the settings in the environment
 synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
+# procedures that the layout scripts call for steps with options of the router's own
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,SCRIPT,LOG): runs one stage of the layout flow
 layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 

@@ -74,7 +74,8 @@ $(ENGINE_BUILD)/4_1_cts.odb: $(ENGINE_BUILD)/3_4_detail_place.odb constraints/en
 $(ENGINE_BUILD)/4_2_cts_repair.odb: $(ENGINE_BUILD)/4_1_cts.odb constraints/engine_func.sdc
 $(ENGINE_BUILD)/5_1_global_route.odb: $(ENGINE_BUILD)/4_2_cts_repair.odb constraints/engine_func.sdc
 $(ENGINE_BUILD)/5_2_detail_route.odb: $(ENGINE_BUILD)/5_1_global_route.odb constraints/engine_func.sdc
-$(ENGINE_BUILD)/6_1_final.odb: $(ENGINE_BUILD)/5_2_detail_route.odb constraints/engine_func.sdc
+$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_detail_route.odb
+$(ENGINE_BUILD)/6_1_final.odb: $(ENGINE_BUILD)/5_3_eco.odb constraints/engine_func.sdc
 
 .SECONDEXPANSION:
 $(ENGINE_BUILD)/%.odb: flow/engine/$$(word 3,$$(subst _, ,$$*))$$(if $$(word 4,$$(subst _, ,$$*)),_$$(word 4,$$(subst _, ,$$*))).tcl $(ENGINE_FLOW)
@@ -181,8 +182,14 @@ $(CLUSTER_BUILD)/synth.v: $(CLUSTER_RTL) $(ENGINE_SLOW_LIB) $(ENGINE_LEF) tools/
 	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L SYNTH_CLOCK_GATE_MIN_BITS=4 \
 	$(call synthesize,$(CLUSTER_BUILD)/synth.log)
 
+# the fast corner for hold from the clock tree on
+ENGINE_FAST_LIB = $(ENGINE_VIEWS)/ksap_engine_fast.lib
+CLUSTER_FAST_LIBS = $(ENGINE_FAST_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(ENGINE_FAST_LIB)
+CLUSTER_HOOKS := tools/cluster_hooks.tcl
+
 cluster_layout = BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) CELL_LEFS="$(CLUSTER_CELL_LEFS)" \
-	MACRO_LEFS="$(ENGINE_LEF)" SLOW_LIBS="$(CLUSTER_LIBS)" LAYOUT_DONT_USE="$(CLUSTER_DONT_USE)" \
+	MACRO_LEFS="$(ENGINE_LEF)" SLOW_LIBS="$(CLUSTER_LIBS)" FAST_LIBS="$(CLUSTER_FAST_LIBS)" \
+	LAYOUT_DONT_USE="$(CLUSTER_DONT_USE)" CLUSTER_HOOKS=$(CLUSTER_HOOKS) \
 	$(call layout,$(1),$(2))
 
 # Each stage reads the database of the one before it, and runs flow/cluster/NAME.tcl.
@@ -205,6 +212,60 @@ $(CLUSTER_BUILD)/3_3_repair.odb: flow/cluster/repair.tcl $(CLUSTER_BUILD)/3_2_sc
 $(CLUSTER_BUILD)/3_4_detail_place.odb: flow/cluster/detail_place.tcl $(CLUSTER_BUILD)/3_3_repair.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	$(call cluster_layout,$<,$(@:.odb=.log))
 
+$(CLUSTER_BUILD)/4_1_cts.odb: flow/cluster/cts.tcl $(CLUSTER_BUILD)/3_4_detail_place.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) \
+		$(ENGINE_FAST_LIB)
+	$(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/4_2_cts_repair.odb: flow/cluster/cts_repair.tcl $(CLUSTER_BUILD)/4_1_cts.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
+	$(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/5_1_global_route.odb: flow/cluster/global_route.tcl $(CLUSTER_BUILD)/4_2_cts_repair.odb $(CLUSTER_SDC) \
+		$(CLUSTER_FLOW) $(CLUSTER_HOOKS)
+	$(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/5_2_detail_route.odb: flow/cluster/detail_route.tcl $(CLUSTER_BUILD)/5_1_global_route.odb $(CLUSTER_FLOW)
+	$(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/6_1_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/5_2_detail_route.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
+	FINAL_FROM=5_2_detail_route FINAL_STAGE=6_1_final $(call cluster_layout,$<,$(@:.odb=.log))
+
+# Repairs on the routed database against sign-off's own parasitics, and the final database again from it.
+CLUSTER_SIGNOFF_TIMING := build/signoff-cluster-timing
+$(CLUSTER_BUILD)/6_2_eco.odb: flow/cluster/eco.tcl $(CLUSTER_BUILD)/6_1_final.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
+	@test -f $(CLUSTER_SIGNOFF_TIMING)/parasitics/SS.spef || { echo "no sign-off parasitics in $(CLUSTER_SIGNOFF_TIMING)"; exit 1; }
+	ECO_SPEF_DIR=$(CLUSTER_SIGNOFF_TIMING)/parasitics $(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/6_3_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/6_2_eco.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
+	FINAL_FROM=6_2_eco FINAL_STAGE=6_3_final $(call cluster_layout,$<,$(@:.odb=.log))
+
+# The routed layout that sign-off reads: the ECO's where it has run, else the first.
+CLUSTER_FINAL ?= 6_1_final
+$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/$(CLUSTER_FINAL).odb
+	cp $(CLUSTER_BUILD)/$(CLUSTER_FINAL).def $@
+
+# The top is streamed with the engines left empty, and the engine's own GDS is then placed in them.
+ENGINE_GDS = $(ENGINE_VIEWS)/ksap_engine.gds
+CLUSTER_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(ENGINE_GDS) flow/common/gds.py flow/cluster/merge_gds.py
+	$(GDS_PYTHON) flow/common/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CLUSTER_CELL_LEFS) $(ENGINE_LEF) --gds $(CLUSTER_CELL_GDS) --empty ksap_engine \
+	    --out $(CLUSTER_BUILD)/final_top.gds > $(CLUSTER_BUILD)/final_gds.log 2>&1 || { tail -n 20 $(CLUSTER_BUILD)/final_gds.log; exit 1; }
+	$(GDS_PYTHON) flow/cluster/merge_gds.py --top $(CLUSTER_BUILD)/final_top.gds --block ksap_engine $(ENGINE_GDS) \
+	    --library '.*_ASAP7_75t_(L|SL|R)|fakeram.*' --out $@ >> $(CLUSTER_BUILD)/final_gds.log 2>&1 \
+	    || { tail -n 20 $(CLUSTER_BUILD)/final_gds.log; exit 1; }
+
+$(CLUSTER_BUILD)/5_route.png: flow/cluster/route_picture.tcl $(CLUSTER_BUILD)/final.def
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CLUSTER_CELL_LEFS)" MACRO_LEFS="$(ENGINE_LEF)" \
+	PICTURE_DEF=$(CLUSTER_BUILD)/final.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $< > $(@:.png=_picture.log) 2>&1
+
+cluster-cts: $(CLUSTER_BUILD)/4_2_cts_repair.odb
+cluster-route: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/5_route.png
+cluster-gds: $(CLUSTER_BUILD)/final.gds
+
+# sign-off's timing, slew and clock checks on the routed layout, for a repair round
+cluster-signoff-timing: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.gds
+	signoff run signoff/cluster.toml --only slack,electrical,clocks --out $(CLUSTER_SIGNOFF_TIMING) \
+	    -D engine_views=$(ENGINE_VIEWS)
+
+cluster-channels: $(CLUSTER_BUILD)/final.def
+	python3 checks/cluster_channels.py --def $< --lef $(CLUSTER_CELL_LEFS) $(ENGINE_LEF) --engine ksap_engine --limit 12
+
 $(CLUSTER_BUILD)/3_4_detail_place.png: flow/cluster/picture.tcl $(CLUSTER_BUILD)/3_4_detail_place.odb
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CLUSTER_CELL_LEFS)" MACRO_LEFS="$(ENGINE_LEF)" \
 	PICTURE_DEF=$(CLUSTER_BUILD)/3_4_detail_place.def PICTURE_PNG=$@ \
@@ -225,7 +286,8 @@ cluster-early: $(CLUSTER_BUILD)/3_4_detail_place.odb
 	signoff run signoff/cluster.toml --early $(CLUSTER_BUILD)/3_4_detail_place.def --out build/signoff-early-cluster \
 	    -D engine_views=$(ENGINE_VIEWS)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-ir cluster-check-chains cluster-early
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-ir cluster-check-chains cluster-early cluster-cts cluster-route \
+        cluster-gds cluster-signoff-timing cluster-channels
 
 # checks of the targets that sign-off does not measure
 include tools/checks.mk
@@ -353,14 +415,7 @@ $(ENGINE_BUILD)/3_4_detail_place.v: flow/engine/ci_checks.tcl $(ENGINE_BUILD)/3_
 
 include tools/eqcheck.mk
 
-ci-# SLVT share and the tree's latency and skew on the routed engine, with the views' parasitics
-engine-check-route: $(ENGINE_BUILD)/6_1_final.odb engine-views
-	python3 checks/engine_slvt.py --def $(ENGINE_BUILD)/6_1_final.def
-	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc FAST_LIBS="$(ENGINE_FAST_LIBS)" CHECK_STAGE=6_1_final \
-	CHECK_SPEF=$(ENGINE_VIEW_DIR)/ksap_engine_CORNER.spef $(call layout,checks/engine_clock_skew.tcl,$(ENGINE_BUILD)/clock_skew.log)
-	grep -E '^[a-z_]+ [-0-9a-z_. ]+$$' $(ENGINE_BUILD)/clock_skew.log
-
-engine-early: $(ENGINE_BUILD)/3_4_detail_place.odb
+ci-engine-early: $(ENGINE_BUILD)/3_4_detail_place.odb
 	time signoff run signoff/engine.toml --early $(ENGINE_BUILD)/3_4_detail_place.def --out $(CI_BUILD)/engine-early
 
 # The cluster is judged on its synthesized netlist, which CI does not place, against the
@@ -375,3 +430,80 @@ ci-engine-floorplan: $(ENGINE_BUILD)/3_4_detail_place.odb
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) > $(ENGINE_BUILD)/floorplan_check.log || { cat $(ENGINE_BUILD)/floorplan_check.log; exit 1; }
 
 .PHONY: ci ci-engine-function ci-cluster-function ci-engine-checks ci-engine-early ci-cluster-early ci-engine-floorplan
+
+# flat timing, core skew and idle power across both levels
+include tools/flat.mk
+
+FLAT_BUILD := build/flat
+IDLE_BUILD := build/idle
+FLAT_CLUSTER_STAGE ?= 6_1_final
+FLAT_CLUSTER_SIGNOFF ?= build/signoff-cluster
+FLAT_ENGINE_SIGNOFF ?= build/signoff-engine
+SKEW_LIMIT_PS := 100
+IDLE_LIMIT_PCT := 15
+# below this share of flops with simulated activity, the power rests mostly on propagation and is not judged
+IDLE_LEAST_REGISTERS_PCT := 95
+
+FLAT_SLOW_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FLAT_FAST_LIBS = $(ENGINE_FAST_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# A level's netlist and parasitics come from its sign-off run where that run holds the same layout, and otherwise
+# from the level's own final stage and views.
+signoff_current = $(shell test -f $(1)/parasitics/SS.spef && cmp -s $(1)/layout/final.def $(2) && echo yes)
+ENGINE_FROM_SIGNOFF = $(call signoff_current,$(FLAT_ENGINE_SIGNOFF),$(ENGINE_BUILD)/6_1_final.def)
+CLUSTER_FROM_SIGNOFF = $(call signoff_current,$(FLAT_CLUSTER_SIGNOFF),$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).def)
+FLAT_ENGINE_NETLIST = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/layout/final.v,$(ENGINE_VIEW_DIR)/ksap_engine.v)
+FLAT_CLUSTER_NETLIST = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/layout/final.v,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).v)
+engine_spef = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/parasitics/$(2).spef,$(ENGINE_VIEW_DIR)/ksap_engine_$(1).spef)
+cluster_spef = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/parasitics/$(2).spef,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).spef)
+
+flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+	FLAT_ENGINE_SPEF_SLOW=$(call engine_spef,slow,SS) FLAT_ENGINE_SPEF_FAST=$(call engine_spef,fast,FF) \
+	FLAT_CLUSTER_SPEF_SLOW=$(call cluster_spef,slow,SS) FLAT_CLUSTER_SPEF_FAST=$(call cluster_spef,fast,FF)
+
+$(FLAT_BUILD) $(IDLE_BUILD):
+	mkdir -p $@
+
+# setup at SS, hold at SS and FF, in both modes, with the core skew of clk over the registers of both levels
+check-flat-timing: $(FLAT_BUILD)/func.log $(FLAT_BUILD)/shift.log checks/flat_check.py
+	python3 checks/flat_check.py --skew-limit $(SKEW_LIMIT_PS) --log $(FLAT_BUILD)/func.log --log $(FLAT_BUILD)/shift.log \
+	    --source "engine $(FLAT_ENGINE_NETLIST) $(call engine_spef,slow,SS) $(call engine_spef,fast,FF)" \
+	    --source "cluster $(FLAT_CLUSTER_NETLIST) $(call cluster_spef,slow,SS) $(call cluster_spef,fast,FF)" | tee $(FLAT_BUILD)/flat.txt
+
+$(FLAT_BUILD)/%.log: checks/flat_timing.tcl checks/flat_design.tcl constraints/cluster_%.sdc FORCE | $(FLAT_BUILD)
+	FLAT_MODE=$* FLAT_SDC=constraints/cluster_$*.sdc FLAT_REPORTS=$(FLAT_BUILD) $(flat_settings) \
+	$(call flat_session,checks/flat_timing.tcl,$@)
+
+# standard-cell power at SS with all engines idle, over that with all solving, from the workload's windows
+IDLE_WINDOWS := solve idle colour
+
+check-idle-ratio: $(IDLE_BUILD)/power.log checks/idle_ratio.py
+	python3 checks/idle_ratio.py --limit $(IDLE_LIMIT_PCT) --least-registers $(IDLE_LEAST_REGISTERS_PCT) --log $< --reports $(IDLE_BUILD) \
+	    --mapping $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window)_netlist.txt) | tee $(IDLE_BUILD)/idle.txt
+
+$(IDLE_BUILD)/workload.log: $(DESIGN_RTL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
+    tb/ksap_bench_pkg.sv tb/ksap_tb.sv FORCE | $(IDLE_BUILD)
+	$(call file_list,$(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
+	    tb/ksap_bench_pkg.sv tb/ksap_tb.sv,$(IDLE_BUILD)/workload.f)
+	$(call simulate,$(IDLE_BUILD)/workload.f,ksap_tb,$@,+test=workload)
+
+# The same run again for each window, stopped at the window's end.
+$(IDLE_BUILD)/%_rtl.saif: $(IDLE_BUILD)/workload.log checks/idle_activity.py
+	window="$$(python3 checks/idle_activity.py window --bench-log $< --name $*)" && \
+	$(call simulate,$(IDLE_BUILD)/workload.f,ksap_tb,$(@:.saif=.log),+test=workload \
+	    $(call window_activity,$@,$${window% *},$${window#* }))
+
+.PRECIOUS: $(IDLE_BUILD)/%_rtl.saif
+
+$(IDLE_BUILD)/%_netlist.saif: $(IDLE_BUILD)/%_rtl.saif checks/idle_activity.py
+	python3 checks/idle_activity.py map --bench-log $(IDLE_BUILD)/workload.log --name $* --log $(<:.saif=.log) \
+	    --saif $< --cluster $(FLAT_CLUSTER_NETLIST) --engine $(FLAT_ENGINE_NETLIST) --out $@ | tee $(@:.saif=.txt)
+
+$(IDLE_BUILD)/power.log: $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window)_netlist.saif) checks/idle_power.tcl \
+    checks/flat_design.tcl constraints/cluster_func.sdc
+	FLAT_SDC=constraints/cluster_func.sdc FLAT_REPORTS=$(IDLE_BUILD) $(flat_settings) \
+	IDLE_WINDOWS="$(foreach window,$(IDLE_WINDOWS),$(window) $(IDLE_BUILD)/$(window)_netlist.saif)" \
+	$(call flat_session,checks/idle_power.tcl,$@)
+
+.PHONY: check-flat-timing check-idle-ratio

@@ -41,6 +41,14 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# test_mode holds the top's reset synchronizers under scan. The engine has none, since its
+# reset arrives synchronized from the top, but keeps the pin so that every engine port of
+# the interface is on its north edge.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset synchronizer for test_mode to hold, and the pin stays in its interface"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,6 +19,20 @@ set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:[expr {
 # APB, interrupt and test ports face the spine's west end
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$spine_bottom-$spine_top
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+# The power grid stage lays M6 and M7 straps out to the die's edge, a supply every half pitch from a quarter pitch on.
+# Pins on those layers keep clear of them, since the router can move neither and left shorts at every crossing.
+set excluded {}
+foreach {layer width pitch} [concat $spine_straps $mesh_straps] {
+    if {$layer ni [list $pin_hor_layer $pin_ver_layer]} continue
+    set side [expr {$layer eq $pin_hor_layer ? "left" : "bottom"}]
+    set reach [expr {$layer eq $pin_hor_layer ? [ord::dbu_to_microns [[$block getDieArea] yMax]] : 2 * $centre}]
+    for {set middle [expr {$pitch / 4}]} {$middle < $reach} {set middle [expr {$middle + $pitch / 2}]} {
+        set low [expr {$middle - $width / 2 - $strap_clearance}]
+        set high [expr {$middle + $width / 2 + $strap_clearance}]
+        lappend excluded -exclude [format "%s:%.3f-%.3f" $side [expr {max($low, 0.0)}] $high]
+    }
+}
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 save_stage 2_2_pins

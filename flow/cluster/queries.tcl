@@ -91,3 +91,131 @@ proc cone_sources {net depth} {
     }
     return [lsort -unique $found]
 }
+
+# Clock tree latency inside the engine, midway between the shortest and longest clock tree path of its timing view at
+# the smallest input slew, in the library's time unit.
+proc engine_internal_latency {lib_file} {
+    set text [read [set file [open $lib_file]]]
+    close $file
+    set times {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $type;\\s*cell_rise\\(\[^)\]*\\)\\s*.\\s*values\\(.(\[-0-9.\]+)"
+        if {![regexp $pattern $text -> value]} {
+            error "$lib_file has no $type"
+        }
+        lappend times $value
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+# Clock arrival at the engines' clock pins, with their internal latency, against the mean of the top's registers, at
+# each corner. Fails where any engine is further off than a limit above 0.
+proc write_engine_balance {file_name engine_master pin_name corner_libs limit} {
+    set block [ord::get_db_block]
+    set report [open $file_name w]
+    set worst 0.0
+    foreach {corner lib_file} $corner_libs {
+        set internal [engine_internal_latency $lib_file]
+        set top [mean_clock_arrival clk $corner]
+        puts $report [format "top_latency_%s_ps %.1f" $corner $top]
+        puts $report [format "engine_internal_%s_ps %.1f" $corner $internal]
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+            if {[[$inst getMaster] getName] ne $engine_master} continue
+            set pin [sta::db_to_sta_pin [$inst findITerm $pin_name]]
+            set arrival [clock_arrival $pin $corner]
+            set offset [expr {$arrival + $internal - $top}]
+            set worst [expr {max($worst, abs($offset))}]
+            puts $report [format "%s_pin_%s_ps %.1f offset %.1f" [$inst getName] $corner $arrival $offset]
+        }
+    }
+    puts $report [format "engine_offset_worst_ps %.1f" $worst]
+    close $report
+    if {$limit > 0 && $worst > $limit} {
+        error [format "an engine's registers are %.1f ps off the top's, over %.1f" $worst $limit]
+    }
+}
+
+# Sinks behind each of the given clock gates, so that a step can be shown to leave the gating as it was.
+proc gated_sinks {gates} {
+    set sinks {}
+    foreach gate $gates {
+        set net [[[[ord::get_db_block] findInst [get_full_name $gate]] findITerm GCLK] getNet]
+        set loads {}
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    lappend loads [$inst getName]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+        dict set sinks [get_full_name $gate] [lsort $loads]
+    }
+    return $sinks
+}
+
+# the engine's timing view of each corner, as the session read it
+proc engine_corner_libs {engine_master} {
+    set libs {}
+    foreach {corner variable} {slow SLOW_LIBS fast FAST_LIBS} {
+        set file [lsearch -inline -glob $::env($variable) *${engine_master}_$corner.lib]
+        if {$file eq ""} { error "no $corner view of $engine_master in $variable" }
+        dict set libs $corner $file
+    }
+    return $libs
+}
+
+# The flop or port that drives a pin, through buffers.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} { return [$inst getName] }
+        if {![regexp {^(BUF|HB)} $master]} { error "[$inst getName] ($master) stands in a scan path" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The flops of one chain in order, from its scan input port.
+proc chain_order {port flops} {
+    set block [ord::get_db_block]
+    set next {}
+    foreach name $flops {
+        dict set next [scan_source [[$block findInst $name] findITerm SI]] $name
+    }
+    set order {}
+    set name $port
+    while {[dict exists $next $name]} {
+        set name [dict get $next $name]
+        lappend order $name
+    }
+    if {[llength $order] != [llength $flops]} {
+        error "chain from $port holds [llength $order] of [llength $flops] flops"
+    }
+    return $order
+}
+
+# Removes a buffer that drives nothing, and in turn the buffers that fed only it.
+proc remove_unloaded_buffers {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { remove_unloaded_buffers $input }
+}

@@ -18,6 +18,7 @@ set west_ports {pclk presetn apb_* irq test_mode scan_en scan_in* scan_out*}
 set stream_span 240.0
 set pin_hor_layer M6
 set pin_ver_layer M7
+set strap_clearance 0.3
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -53,3 +54,25 @@ set wide_net_ports {scan_in* scan_out*}
 set wide_rule scan_wide
 set wide_rule_width {M6:M7 *2}
 set wide_rule_spacing {M6:M7 *2}
+
+# clock tree
+set min_clock_layer M4
+set clock_max_skew 30
+set clock_max_slew 60
+set rtl_clock_gates {u_*.u_cell}
+set engine_clock_pin clk
+set balance_limit 80
+set hold_margin 3
+set hold_cells {*/HB*xp67_ASAP7_75t_L}
+
+# routing
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set congestion_iterations 100
+set eco_rounds 3
+
+# fill, of each threshold flavour, since a gap takes the implant of its neighbours
+set filler_cells {}
+foreach flavour {L SL R} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_cells [concat $filler_cells $tap_master]

@@ -1,5 +1,9 @@
 set build $::env(BUILD)
 
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_libraries {} {
     foreach lib $::env(SLOW_LIBS) {
         read_liberty $lib

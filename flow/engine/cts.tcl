@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+build_clock_tree $clock_max_skew $clock_max_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -100,7 +100,7 @@ $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect $core_clock
 [$sram_root findITerm Y] connect $sram_clock
 global_connect
-clock_tree_synthesis -clk_nets sram_clock -max_skew $sram_clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+build_clock_tree $sram_clock_max_skew $clock_max_slew -clk_nets sram_clock
 set_propagated_clock [all_clocks]
 
 proc sram_arrival {} {

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/engine/settings.tcl
 
-load_stage_corners 5_2_detail_route
+load_stage_corners 5_3_eco
 
 # Every row is filled, since the kit's rules want continuous wells and implants.
 filler_placement $filler_cells
@@ -24,7 +24,9 @@ report_wire_length -summary -detailed_route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $rpt.spef
+read_spef $rpt.spef
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $rpt.paths

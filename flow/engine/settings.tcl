@@ -3,7 +3,9 @@ set design ksap_engine
 # floorplan
 set core_utilization 0.52
 set core_aspect 0.92
-set core_size {}
+# outline frozen from the one-lane synthesis at 52% utilization, so that the
+# cluster's floorplan stays put while the engine's netlist changes
+set core_size {254.88 235.44}
 set core_margin 2.16
 set row_site asap7sc7p5t
 

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Slack across both levels in each mode and corner, and the core skew of clk over the registers of both levels."""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"flat_check: {message}")
+    sys.exit(1)
+
+
+def read_log(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    figures = {}
+    for key, value in re.findall(r"^([a-z][a-z0-9_]*) (-?[0-9.]+)$", text, re.M):
+        figures[key] = float(value)
+    if "seconds_total" not in figures:
+        fail(f"{path} has no end mark, so its session did not finish")
+    return figures, figures["seconds_total"]
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--log", action="append", required=True, help="one mode's session")
+parser.add_argument("--skew-limit", type=float, required=True, help="ps")
+parser.add_argument("--source", action="append", default=[], help="level and netlist, for the record")
+args = parser.parse_args()
+
+for source in args.source:
+    print(f"source {source}")
+
+figures = {}
+modes = []
+for path in args.log:
+    found, seconds = read_log(path)
+    mode_names = {re.match(r"flat_setup_slack_ns_(\w+)_slow$", key).group(1) for key in found
+                  if re.match(r"flat_setup_slack_ns_(\w+)_slow$", key)}
+    if len(mode_names) != 1:
+        fail(f"{path} gives setup slack for {sorted(mode_names) or 'no mode'}")
+    mode = mode_names.pop()
+    modes.append(mode)
+    figures.update(found)
+    print(f"flat_seconds_{mode} {seconds:.0f}")
+
+setup = []
+hold = []
+misses = []
+for mode in modes:
+    keys = [f"flat_setup_slack_ns_{mode}_slow", f"flat_hold_slack_ns_{mode}_slow", f"flat_hold_slack_ns_{mode}_fast"]
+    for direction in ("in", "out", "scan"):
+        keys += [f"flat_boundary_{direction}_setup_slack_ns_{mode}_slow",
+                 f"flat_boundary_{direction}_hold_slack_ns_{mode}_slow",
+                 f"flat_boundary_{direction}_hold_slack_ns_{mode}_fast"]
+    keys.append(f"unannotated_loaded_drivers_{mode}")
+    for key in keys:
+        if key not in figures:
+            fail(f"no {key} in the {mode} session")
+        print(f"{key} {figures[key]:g}")
+    setup.append(figures[keys[0]])
+    hold += [figures[keys[1]], figures[keys[2]]]
+    for key in keys[:-1]:
+        if figures[key] < 0:
+            misses.append(key)
+    if figures[keys[-1]] > 0:
+        misses.append(keys[-1])
+
+if "func" not in modes:
+    fail("no session in the func mode, which gives the skew")
+skews = []
+for corner in ("slow", "fast"):
+    for key in (f"clock_skew_ps_{corner}", f"registers_latency_min_ps_{corner}", f"registers_latency_max_ps_{corner}",
+                f"srams_latency_min_ps_{corner}", f"srams_latency_max_ps_{corner}"):
+        if key not in figures:
+            fail(f"no {key} in the func session")
+        print(f"{key} {figures[key]:g}")
+    skews.append(figures[f"clock_skew_ps_{corner}"])
+    if figures[f"clock_skew_ps_{corner}"] > args.skew_limit:
+        misses.append(f"clock_skew_ps_{corner}")
+
+print("basis estimate where a path passes an SRAM, whose typical-only view is derated by 10%")
+print(f"flat_setup_slack_ns {min(setup):.3f}")
+print(f"flat_hold_slack_ns {min(hold):.3f}")
+print(f"clock_skew_ps {max(skews):.1f}")
+if misses:
+    print(f"misses {' '.join(misses)}")
+    sys.exit(1)
+print("misses none")

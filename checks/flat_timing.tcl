@@ -1,0 +1,131 @@
+set mode $::env(FLAT_MODE)
+set corners {slow fast}
+source [file dirname [info script]]/flat_design.tcl
+check_annotation $mode
+set report_dir $::env(FLAT_REPORTS)
+
+# worst slack of each check at each corner, setup at the slow corner only
+proc slack_ns {side corner} {
+    expr {[worst_slack -$side -scene $corner] / 1000.0}
+}
+puts [format "flat_setup_slack_ns_%s_slow %.3f" $mode [slack_ns max slow]]
+foreach corner $corners {
+    puts [format "flat_hold_slack_ns_%s_%s %.3f" $mode $corner [slack_ns min $corner]]
+}
+elapsed slack
+
+# Paths across the engine boundary, into the engines' port registers and out of them, with the scan chains apart.
+set engine_pins [lmap pin [get_pins [lmap engine $engines { string cat $engine/* }]] { get_full_name $pin }]
+set engine_inputs {}
+set engine_outputs {}
+set engine_scan {}
+foreach pin $engine_pins {
+    set port [lindex [split $pin /] end]
+    if {$port eq "clk"} continue
+    if {[string match scan_* $port]} {
+        lappend engine_scan $pin
+    } elseif {[get_property [get_pins $pin] direction] eq "input"} {
+        lappend engine_inputs $pin
+    } else {
+        lappend engine_outputs $pin
+    }
+}
+puts "boundary_pins_$mode [llength $engine_pins]"
+
+proc boundary_slack {side corner pins} {
+    set paths [find_timing_paths -through [get_pins $pins] -path_delay $side -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+        error "no $side path through the engine boundary at the $corner corner"
+    }
+    expr {[tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] / 1000.0}
+}
+
+set boundary [open $report_dir/boundary_$mode.rpt w]
+foreach {direction pins} [list in $engine_inputs out $engine_outputs scan $engine_scan] {
+    foreach {side corner} {max slow min slow min fast} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts [format "flat_boundary_%s_%s_slack_ns_%s_%s %.3f" $direction $check $mode $corner \
+            [boundary_slack $side $corner $pins]]
+        with_output_to_variable text {
+            report_checks -through [get_pins $pins] -path_delay $side -scenes $corner -group_path_count 10 \
+                -format end -digits 1
+        }
+        puts $boundary "$direction $check $corner\n$text"
+    }
+}
+# worst data paths across the boundary in full
+foreach {side corner} {max slow min fast} {
+    with_output_to_variable text {
+        report_checks -through [get_pins [concat $engine_inputs $engine_outputs]] -path_delay $side -scenes $corner \
+            -format full_clock_expanded -digits 1
+    }
+    puts $boundary $text
+}
+close $boundary
+elapsed boundary
+
+with_output_to_variable text {
+    report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1
+    report_checks -path_delay min -scenes slow -group_path_count 20 -format end -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1
+}
+set file [open $report_dir/paths_$mode.rpt w]
+puts $file $text
+close $file
+
+if {$mode ne "func"} {
+    elapsed total
+    exit 0
+}
+
+# The core skew is the spread of the latency of clk, midway between early and late, over the registers of both
+# levels. Clock gates are left out, and the SRAM clock pins are counted apart, because their branches are built to
+# arrive early.
+set registers {}
+set srams {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {1 in [lmap out [get_pins -quiet -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+        continue
+    }
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+        lappend srams $pin
+    } else {
+        lappend registers $pin
+    }
+}
+puts "skew_registers [llength $registers]"
+puts "skew_srams [llength $srams]"
+if {[llength $srams] != 152} {
+    error "found [llength $srams] SRAM clock pins"
+}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] at the $corner corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set latencies [open $report_dir/latency.tsv w]
+puts $latencies "corner\tpin\tlatency_ps"
+foreach corner $corners {
+    foreach {kind pins} [list registers $registers srams $srams] {
+        set times [lmap pin $pins {
+            set time [clock_arrival $pin $corner]
+            puts $latencies "$corner\t[get_full_name $pin]\t$time"
+            set time
+        }]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "%s_latency_min_ps_%s %.1f" $kind $corner $low]
+        puts [format "%s_latency_max_ps_%s %.1f" $kind $corner $high]
+        puts [format "%s_latency_mean_ps_%s %.1f" $kind $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        if {$kind eq "registers"} {
+            puts [format "clock_skew_ps_%s %.1f" $corner [expr {$high - $low}]]
+        }
+    }
+}
+close $latencies
+elapsed total

@@ -1,0 +1,34 @@
+source flow/common/setup.tcl
+source flow/cluster/settings.tcl
+source flow/cluster/queries.tcl
+source $::env(CLUSTER_HOOKS)
+
+load_stage_corners 6_1_final
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(LAYOUT_DONT_USE)
+unset_dont_use [get_lib_cells $hold_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+keep_long_nets_high $long_net_ports $long_net_layers
+set_dont_touch [get_cells $rtl_clock_gates]
+repair_limits_only
+
+# The first look is at sign-off's own parasitics, and later rounds extract afresh.
+remove_fillers
+foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
+set rpt $build/6_2_eco
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $rpt.before
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rpt.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.before
+
+repair_routed_top $setup_margin $hold_margin $eco_rounds
+
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $rpt.after
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rpt.after
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.after
+check_supplies
+save_stage 6_2_eco

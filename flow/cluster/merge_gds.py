@@ -1,0 +1,74 @@
+"""Places the layout of each hardened block into the top's GDS, under the block's empty cell.
+
+Library cells keep their names, and those that the top already holds are shared. The block's other cells, vias among
+them, take the block's name as a prefix, since the DEF reader names the vias of both levels alike.
+"""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def merge(top, block_file, name, library):
+    block = db.Layout()
+    block.read(block_file)
+    source = block.cell(name)
+    if source is None:
+        sys.exit(f"{block_file} has no cell {name}")
+    target = top.cell(name)
+    if target is None:
+        sys.exit(f"the top places no {name}")
+    if not target.is_empty():
+        sys.exit(f"the top's {name} is not empty")
+    if abs(block.dbu - top.dbu) > 1e-12:
+        sys.exit(f"{block_file} has a database unit of {block.dbu}, the top {top.dbu}")
+
+    shared = {cell.name for cell in top.each_cell() if library.fullmatch(cell.name)}
+    mapping = {source.cell_index(): target.cell_index()}
+    created = 0
+    for index in source.called_cells():
+        cell = block.cell(index)
+        if cell.name in shared:
+            mapping[index] = top.cell_by_name(cell.name)
+        elif library.fullmatch(cell.name):
+            mapping[index] = top.add_cell(cell.name)
+        else:
+            mapping[index] = top.add_cell(f"{name}_{cell.name}")
+            created += 1
+
+    layers = {index: top.layer(block.get_info(index)) for index in block.layer_indexes()}
+    for index, target_index in mapping.items():
+        cell = block.cell(index)
+        if index != source.cell_index() and cell.name in shared:
+            continue
+        copy = top.cell(target_index)
+        for layer, target_layer in layers.items():
+            copy.shapes(target_layer).insert(cell.shapes(layer))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapping[instance.cell_index]
+            copy.insert(array)
+    return created
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", nargs=2, action="append", metavar=("NAME", "GDS"), required=True)
+    parser.add_argument("--library", required=True, help="names of the library cells that both levels share")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    top = db.Layout()
+    top.read(args.top)
+    for name, path in args.block:
+        created = merge(top, path, name, re.compile(args.library))
+        print(f"merged {name} from {path}: {created} cells of its own")
+    top.write(args.out)
+    print(f"wrote {args.out}: {top.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -2,3 +2,20 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 first-synthesis-l1,85a662d,engine,synthesis,-0.181,,,,,30523,LANES 1: 34629 cells (7164 registers); chosen
 first-synthesis-l2,85a662d,engine,synthesis,-0.177,,,,,31099,LANES 2: 38413 cells (7596 registers)
 first-synthesis-l3,85a662d,engine,synthesis,-0.154,,,,,31765,LANES 3: 42751 cells (8028 registers)
+engine-cts-tap,bcb7456,engine,clock tree,,,,,,,two lanes; SRAM clock pins on own buffers tapped from the tree; -29 to +38 ps off target; rejected
+engine-cts,bcb7456,engine,clock tree,0.054,0.000,0.010,,,32576,SRAM clock tree beside the root gate; SRAM lead 52.7 ps at placement estimate; 2229 hold buffers
+engine-groute-adj25,bcb7456,engine,global route,0.034,0.000,0.010,1155,,32782,0.25 on M2-M6; 1184 tracks over; M6 893
+engine-groute,bcb7456,engine,global route,0.034,0.000,0.010,27,,32752,M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10; 70 edges after repair; all with free tracks
+engine-route,bcb7456,engine,detailed route,0.062,0.000,0.008,0,0,32752,flow's extracted timing; 673580 um wire; 44580 cells; SLVT 8.54%; skew 71.3 ps SS
+engine-signoff-timing,bcb7456,engine,sign-off timing,0.083,0.000,0.007,,,32752,slack electrical clocks PASS; port skew 43.1 ps; latency 358.5 ps SS 214.1 ps FF
+cluster-cts-first,e0f56de,cluster,cts,-0.074,-0.417,-0.318,,,,hold repair capped at 4994 buffers; 25276 top cells
+cluster-cts,e0f56de,cluster,cts,-0.087,-0.558,0.005,,,,chain 16 restitched by leaf; HB hold buffers; 21919 top cells
+cluster-route-first,e0f56de,cluster,global_route,-0.224,-2.258,0.011,3,110,,markers at pins over M6 and M7 straps; 26522 top cells
+cluster-route,e0f56de,cluster,final,-0.142,-0.896,0.008,1,0,501080,extracted; misses are func-mode scan feedthroughs; 24867 top cells
+engine-place-l2,85a662d,engine,detailed placement,0.049,0.000,0.014,,,,two lanes; ideal clocks; 44537 cells; utilization 51.92%
+cluster-place,e0f56de,cluster,detailed placement,0.014,0.000,-0.281,,,582674,ideal clocks; die 1079.568 x 539.730 um; channels 11.664 um; spine 52.11 um
+engine-place-fixed-rtl,db6ab7a,engine,detailed placement,0.084,0.000,0.012,,,,one lane; ideal clocks; scan flops and clock gates in; 39249 cells; SLVT 6.1%
+engine-route-fixed-rtl,db6ab7a,engine,detailed route,0.066,0.000,0.009,,0,,one lane; flow timing; outline frozen; 44993 cells; SLVT 5.41%; utilization at floorplan 51.71%
+flat-first,6e93b0d,both,flat timing,-0.177,,0.003,,,,misses only func-mode scan feed-throughs; skew 87.1 ps SS; idle ratio 7.7% (estimate)
+checks-first,bcb7456,both,own checks,,,,,,,turnaround 26 cycles in 16 turnarounds; iteration 41285 cycles; 0 unknown controls after reset (RTL and engine netlist); scan shift 18 chains 0 errors
+bench-fixed-rtl,db6ab7a,cluster,bench,,,,,,,16 of 16 bench items on RTL in 70 s; iteration_cycles 41308 = 0.960 of budget; mutants not run (RTL as read for mutation fails the bench)

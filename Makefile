@@ -225,18 +225,26 @@ $(CLUSTER_BUILD)/5_2_detail_route.odb: flow/cluster/detail_route.tcl $(CLUSTER_B
 $(CLUSTER_BUILD)/6_1_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/5_2_detail_route.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	FINAL_FROM=5_2_detail_route FINAL_STAGE=6_1_final $(call cluster_layout,$<,$(@:.odb=.log))
 
-# Repairs on the routed database against sign-off's own parasitics, and the final database again from it.
+# Repairs on the routed database, and the final database again from it. Sign-off's own parasitics are read where its
+# last timing run was made on this very layout, and the flow's extraction otherwise. Sign-off's extraction takes a wire
+# over an engine as one segment, which the flow's does not, so only its parasitics show the slew at the far end.
 CLUSTER_SIGNOFF_TIMING := build/signoff-cluster-timing
-$(CLUSTER_BUILD)/6_2_eco.odb: flow/cluster/eco.tcl $(CLUSTER_BUILD)/6_1_final.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
-	@test -f $(CLUSTER_SIGNOFF_TIMING)/parasitics/SS.spef || { echo "no sign-off parasitics in $(CLUSTER_SIGNOFF_TIMING)"; exit 1; }
-	ECO_SPEF_DIR=$(CLUSTER_SIGNOFF_TIMING)/parasitics $(call cluster_layout,$<,$(@:.odb=.log))
+$(CLUSTER_BUILD)/6_2_eco.odb: flow/cluster/eco.tcl $(CLUSTER_BUILD)/6_1_final.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_HOOKS)
+	if cmp -s $(CLUSTER_SIGNOFF_TIMING)/layout/final.def $(CLUSTER_BUILD)/6_1_final.def; then \
+	    spef="$(CLUSTER_SIGNOFF_TIMING)/parasitics/SS.spef $(CLUSTER_SIGNOFF_TIMING)/parasitics/FF.spef"; \
+	else \
+	    spef="$(CLUSTER_BUILD)/6_1_final.spef $(CLUSTER_BUILD)/6_1_final.spef"; \
+	fi; \
+	echo "parasitics of the repair: $$spef"; \
+	ECO_SPEF="$$spef" $(call cluster_layout,$<,$(@:.odb=.log))
 $(CLUSTER_BUILD)/6_3_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/6_2_eco.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	FINAL_FROM=6_2_eco FINAL_STAGE=6_3_final $(call cluster_layout,$<,$(@:.odb=.log))
 
-# The routed layout that sign-off reads: the ECO's where it has run, else the first.
-CLUSTER_FINAL ?= 6_1_final
-$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/$(CLUSTER_FINAL).odb
-	cp $(CLUSTER_BUILD)/$(CLUSTER_FINAL).def $@
+# The routed layout that sign-off reads, the repaired one unless another is named. The copy is made only where it
+# differs, so that a change of stage is seen and an unchanged one rebuilds nothing.
+CLUSTER_FINAL ?= 6_3_final
+$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/$(CLUSTER_FINAL).odb FORCE
+	cmp -s $(CLUSTER_BUILD)/$(CLUSTER_FINAL).def $@ || cp $(CLUSTER_BUILD)/$(CLUSTER_FINAL).def $@
 
 # The top is streamed with the engines left empty, and the engine's own GDS is then placed in them.
 ENGINE_GDS = $(ENGINE_VIEWS)/ksap_engine.gds
@@ -507,3 +515,27 @@ $(IDLE_BUILD)/power.log: $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window
 	$(call flat_session,checks/idle_power.tcl,$@)
 
 .PHONY: check-flat-timing check-idle-ratio
+
+# top-level goals
+.DEFAULT_GOAL := all
+
+all: engine-views cluster-gds
+
+# Every level from a clean checkout to GDS, then the sign-off command on each level and the
+# project's own checks. Run it as make -k signoff, so that a failing level does not stop the rest.
+SIGNOFF_ENGINE_OUT := build/signoff-engine
+SIGNOFF_CLUSTER_OUT := build/signoff-cluster
+
+signoff: signoff-engine signoff-cluster signoff-checks
+
+signoff-engine: engine-views
+	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT)
+
+# the cluster's level check reads the engine's report, so the engine goes first
+signoff-cluster: cluster-gds | signoff-engine
+	signoff run signoff/cluster.toml --out $(SIGNOFF_CLUSTER_OUT)
+
+signoff-checks: | signoff-cluster
+	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
+
+.PHONY: all signoff signoff-engine signoff-cluster signoff-checks

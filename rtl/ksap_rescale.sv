@@ -266,11 +266,13 @@ module ksap_rescale
   assign slot_b = is_dr ? slot_a : slot_a + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (use_a) begin
-      out_word[32 * slot_a +: 32] <= unit_a;
-    end
-    if (use_b) begin
-      out_word[32 * slot_b +: 32] <= unit_b;
+    for (int w = 0; w < 12; w++) begin
+      if (use_a && slot_a == 4'(w)) begin
+        out_word[32 * w +: 32] <= unit_a;
+      end
+      if (use_b && slot_b == 4'(w)) begin
+        out_word[32 * w +: 32] <= unit_b;
+      end
     end
   end
 

@@ -412,7 +412,7 @@ module ksap_sequencer
     link_addr = port_link_site;
     link_addr0 = port_link_shared ? port_link_site + 8'd1 : port_link_site;
     if (neighbour_read_q) begin
-      link_ce[2 * link_mu_q +: 3] = 3'b111;
+      link_ce = link_ce | (9'b000000111 << (2 * link_mu_q));
       link_addr = link_read_addr_q;
       link_addr0 = link_read_addr_q;
     end

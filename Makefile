@@ -398,8 +398,8 @@ FORCE:
 CI_BUILD := build/ci
 comma := ,
 
-# Set CI_MUTANTS=1 once the bench passes at both levels, so that every landing also runs the mutants.
-CI_MUTANTS ?=
+# The bench passes at both levels, so every landing also runs the mutants (CI_MUTANTS= turns them off).
+CI_MUTANTS ?= 1
 CI_FUNCTION := lock,design,bench$(if $(CI_MUTANTS),$(comma)mutants)
 
 ci: ci-engine-function ci-cluster-function ci-engine-checks engine-equiv ci-engine-early ci-cluster-early \

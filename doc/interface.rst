@@ -35,8 +35,15 @@ Port               Dir    Width   Side   Description
 ``test_mode``      in     1       west   scan test mode, 0 in functional use
 ``scan_en``        in     1       west   scan shift enable, 0 in functional use
 ``scan_in``        in     18      west   scan chain inputs
-``scan_out``       out    18      west   scan chain outputs
+``scan_out``       out    18      west   scan chain outputs, defined in scan shift only
 =================  =====  ======  =====  =============================================
+
+Scan chains 0 to 15 run through the engines, two an engine (chains ``2k``
+and ``2k + 1`` in ``u_engine<k>``), chain 16 through the top's ``clk``
+registers and chain 17 through its ``pclk`` registers. Every scan flop of
+the kit holds its output inverted, so a chain inverts the data at each
+stage. In functional use ``test_mode`` and ``scan_en`` are 0 and
+``scan_out`` carries no defined value.
 
 The load stream inputs have an input delay of 560 ps and the result stream
 outputs an output delay of 500 ps against ``clk``, because the fabric router

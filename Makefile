@@ -403,7 +403,7 @@ CI_MUTANTS ?= 1
 CI_FUNCTION := lock,design,bench$(if $(CI_MUTANTS),$(comma)mutants)
 
 ci: ci-engine-function ci-cluster-function ci-engine-checks engine-equiv ci-engine-early ci-cluster-early \
-    ci-engine-floorplan
+    ci-engine-floorplan model-test
 
 ci-engine-function:
 	time signoff run signoff/engine.toml --only $(CI_FUNCTION) --out $(CI_BUILD)/engine-function
@@ -539,3 +539,16 @@ signoff-checks: | signoff-cluster
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
 
 .PHONY: all signoff signoff-engine signoff-cluster signoff-checks
+
+# reference model self-test
+MODEL_BUILD := build/model-test
+
+model-test: model/ksap_model.sv tests/cases/model_selftest.sv
+	mkdir -p $(MODEL_BUILD)
+	verilator --binary --timing -j 4 --top-module ksap_model_selftest -Mdir $(MODEL_BUILD) \
+	    model/ksap_model.sv tests/cases/model_selftest.sv > $(MODEL_BUILD)/build.log 2>&1 || \
+	    { tail -n 20 $(MODEL_BUILD)/build.log; exit 1; }
+	$(MODEL_BUILD)/Vksap_model_selftest > $(MODEL_BUILD)/run.log 2>&1 || { tail -n 20 $(MODEL_BUILD)/run.log; exit 1; }
+	grep -q "^MODEL PASS" $(MODEL_BUILD)/run.log && ! grep -q "MODEL FAIL" $(MODEL_BUILD)/run.log || { tail -n 5 $(MODEL_BUILD)/run.log; exit 1; }
+
+.PHONY: model-test

@@ -393,6 +393,13 @@ shared channel of about 8 um, which holds the read, address and enable
 registers. Buses run over the macros on M5 and M6, since the macros block
 only M1 to M4.
 
+The first synthesis at one lane gave 4,880 um2 of standard cells, so 52%
+utilization asks for a core of (25,632 + 4,880) / 0.52 = 58,680 um2. With
+an aspect of 0.92 and the rows and pitches of the kit, the core is 254.88 by
+235.44 um inside a margin of 2.16 um, and the engine is 259.2 by 239.76 um.
+The outline is frozen at this size, which gives 51.7% with the netlist of
+the frozen RTL.
+
 Cluster
 ~~~~~~~
 
@@ -407,6 +414,11 @@ load broadcast bus and the result chain. The stream pins are centred on the
 south edge and reach the spine through the lower row's middle channel and
 over the engines on M7. APB, interrupt and test pins are on the west edge.
 
+With W = 259.2 um, H = 239.76 um, channels of 11.664 um (twelve placement
+sites of 0.972 um, under the 12 um limit) and edge margins of about 3.9 um,
+the die is 1079.6 by 539.7 um and the spine is 52.1 um high, which holds
+the top logic and both 256-bit buses.
+
 Clocks and resets
 -----------------
 
@@ -419,7 +431,10 @@ stream, broadcast and result-chain registers are gated by their valid bits.
 
 The root gate adds insertion delay inside the engine, so the top's tree is
 balanced to the engine's internal latency as its timing view gives it.
-Boundary hold is shown by flat timing with OCV. SRAM clock pins are on their
+Boundary hold is shown by flat timing with OCV. The skew limit of 100 ps
+through the hierarchy is shared between the engine's own tree (about 30 ps
+from its root gate to its registers) and the top's balance of the engine
+clock pins against its own registers. SRAM clock pins are on their
 own branches and arrive about 60 ps before the registers that drive their
 inputs, so the macros' input hold needs no buffers.
 

@@ -414,8 +414,8 @@ load broadcast bus and the result chain. The stream pins are centred on the
 south edge and reach the spine through the lower row's middle channel and
 over the engines on M7. APB, interrupt and test pins are on the west edge.
 
-With W = 259.2 um, H = 239.76 um, channels of 11.664 um (twelve placement
-sites of 0.972 um, under the 12 um limit) and edge margins of about 3.9 um,
+With W = 259.2 um, H = 239.76 um, channels of 11.664 um (under the 12 um
+limit) and edge margins of about 3.9 um,
 the die is 1079.6 by 539.7 um and the spine is 52.1 um high, which holds
 the top logic and both 256-bit buses.
 

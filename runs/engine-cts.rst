@@ -43,21 +43,24 @@ Spread of the 19 SRAM arrivals              52 ps            3 ps
 Latest register                             394 ps           383 ps
 ==========================================  ===============  ===============
 
-After routing, the extracted layout gives the figures below
-(``make engine-check-route``, ``checks/engine_clock_skew.tcl`` on the
-views' SPEF). Register latencies are midway between early and late with
-the 5% derates.
+After routing, the extracted layout gives the figures below. The first
+column is the build of the one-lane netlist above, the second the rebuild
+from the RTL of commit db6ab7a with the outline frozen, which is the layout
+handed off. Both come from ``checks/engine_clock_skew.tcl`` on the views'
+SPEF (``make engine-check-route``). Register latencies are midway between
+early and late with the 5% derates, and include the clock port's driving
+cell.
 
-=====================  ==============  ==============
-Figure                 Slow (SS)       Fast (FF)
-=====================  ==============  ==============
-Registers, min         317.7 ps        188.5 ps
-Registers, max         389.0 ps        228.7 ps
-Registers, mean        360.8 ps        214.6 ps
-SRAM clock pins, mean  301.4 ps        176.8 ps
-SRAM lead              59.4 ps         37.8 ps
-Register skew          71.3 ps         40.2 ps
-=====================  ==============  ==============
+=====================  ==========  ==========  ==========  ==========
+Figure                 SS, first   FF, first   SS, final   FF, final
+=====================  ==========  ==========  ==========  ==========
+Registers, min         317.7 ps    188.5 ps    306.2 ps    176.4 ps
+Registers, max         389.0 ps    228.7 ps    334.3 ps    207.3 ps
+Registers, mean        360.8 ps    214.6 ps    317.5 ps    194.8 ps
+SRAM clock pins, mean  301.4 ps    176.8 ps    250.1 ps    149.6 ps
+SRAM lead              59.4 ps     37.8 ps     67.4 ps     45.2 ps
+Register skew          71.3 ps     40.2 ps     28.1 ps     30.9 ps
+=====================  ==========  ==========  ==========  ==========
 
 The SRAM figures rest on the macros' typical-only timing views and are
 estimates.
@@ -80,11 +83,15 @@ None of the hold endpoints is an SRAM input.
 Open points
 -----------
 
-The register skew grew from 18 ps at the tree to 71 ps after routing, as the
-builder foresaw (CTS-0912). Its tails are a few result-data port registers,
-placed at the engine's south edge, which arrive 43 ps before the mean, and
-the x read registers in the datapath, 28 ps after it. That leaves 29 ps of
-the 100 ps core skew target for the cluster's tree. ``repair_clock_tree`` on
-the routed engine was tried once. It cut its own skew figure only by moving
-the SRAM pins later, and hold slack fell from 8.3 to 4.8 ps, so it is not in
-the flow.
+In the first build the register skew grew from 18 ps at the tree to 71 ps
+after routing, as the builder foresaw (CTS-0912). Its tails were a few
+result-data port registers, placed at the engine's south edge, 43 ps before
+the mean, and the x read registers in the datapath, 28 ps after it. The
+final build has 28 ps at SS and 31 ps at FF, with the same settings, so the
+figure moves with the netlist by tens of picoseconds and leaves less or more
+of the 100 ps core skew target to the cluster's tree. ``repair_clock_tree``
+on the routed first build was tried once. It cut its own skew figure only by
+moving the SRAM pins later, and hold slack fell from 8.3 to 4.8 ps, so it is
+not in the flow. The SRAM lead of the final build is 67 ps at SS. The delay cells
+come in steps of about 15 ps, the nearest step left 64 ps at the tree, and
+routing added the rest.

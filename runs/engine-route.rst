@@ -42,46 +42,91 @@ closed with no violation in 7 s on 8 threads::
 
     [INFO DRT-0199]   Number of violations = 0.
 
+The final build, on the RTL of commit db6ab7a, ended global routing with 33
+edges one track over (29 after repair), 792,855 um of wire, and detailed
+routing again with no violation.
+
 Final layout
 ------------
 
 The final stage fills every row with fillers of each threshold flavour and
-writes the database and DEF before extraction. The flow's own timing on
-extracted parasitics (``build/engine/6_1_final.rpt``), and the sign-off
-command's timing run on the same DEF (``signoff run signoff/engine.toml
---only slack,electrical,clocks``), which passed all three checks:
+writes the database and DEF before extraction. The figures below are from
+the rebuild on the RTL of commit db6ab7a, which is the layout handed off:
+the flow's own report (``build/engine/6_1_final.rpt``, both corners in one
+session) and the sign-off command's run ``--only
+structure,slack,electrical,clocks,routing`` on the same DEF, which passed
+all five checks.
 
 =========================  ===================  ===================
-Figure                     Flow (two corners)   Sign-off
+Figure                     Flow                 Sign-off
 =========================  ===================  ===================
-Setup slack, SS            +0.062 ns            +0.083 ns
-Hold slack, FF             +0.008 ns            +0.007 ns
-Hold slack, SS             not reported         +0.021 ns
-Clock skew                 71.3 ps (own check)  71.3 ps
-Port register skew         not reported         43.1 ps
-Clock slew at registers    not reported         38.0 ps (TT)
-Mean latency, SS           360.6 ps             358.5 ps
-Mean latency, FF           214.5 ps             214.1 ps
-Router markers             0 (check_drc)        not run
-Cells                      44,580               not run
-Wire length                673,580 um           not run
+Setup slack, SS            +0.066 ns            +0.076 ns
+Hold slack, FF             +0.009 ns            +0.008 ns
+Hold slack, SS             not reported         +0.022 ns
+Register skew, SS          28.1 ps (own check)  30.7 ps
+Port register skew         not reported         15.2 ps
+Clock slew at registers    not reported         39.9 ps (TT)
+Mean latency, SS           317.3 ps             315.6 ps
+Mean latency, FF           194.7 ps             194.6 ps
+Router markers             0                    0
+Wire length                679,707 um           678,883 um
+Cells                      44,993               not reported
+SLVT share                 5.41% (own check)    not reported
 =========================  ===================  ===================
 
 Paths that touch the SRAMs rest on their typical-only views, so those
 slacks are estimates. The worst hold paths at FF are scan-in pins between
-read registers. The boundary has more room: in a fast-corner session of its
-own on the final SPEF, input hold is +39.8 ps and output hold +24.2 ps.
+read registers. At the boundary, a fast-corner session of its own on the
+final SPEF gives +12.2 ps of input hold (load data) and +45.9 ps of output
+hold.
 
 The timing views are written one corner a session from the constraints
 without ``set_driving_cell``. Their insertion delays from the clock pin are
-334.9 ps (slow), 250.9 ps (typical) and 203.1 ps (fast), 25 ps below the
-figures above, which count the port's driving cell.
+296.8 ps (slow), 225.7 ps (typical) and 185.5 ps (fast), about 20 ps below
+the figures above, which count the port's driving cell.
 
-Not checked here
+Scan output nets
 ----------------
 
-ASAP7's LEF has no antenna rules, so the antenna step found nothing to
-repair. The GDS leaves the fakeram cells empty, because the kit has no
-layout for them. The sign-off command then takes them as black boxes drawn
-as their LEF pins. DRC and LVS of the GDS are part of the whole sign-off
-run and are not covered by this record.
+The whole sign-off run on the first build failed ``structure`` on two
+items::
+
+    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1]
+
+Synthesis drives each scan output low through a buffer and a tie cell.
+Stitching moves the port onto its chain, and leaves the buffer driving a net
+that still has the port's name, so a netlist written from the layout shows
+two drivers on the port. The stage ``5_3_eco`` removes such nets and the
+cells that only they need, four cells here, and the final stage fills the
+gaps. The engine reads no ``test_mode``, since it has no reset synchronizer,
+so the pin is listed under ``[[allow]]`` with that reason. ``structure``
+then passed on the final build (7 of 7 items).
+
+Whole sign-off run
+------------------
+
+One whole run was made, on the first build (``build/signoff-engine``). It
+ended after 58 minutes on a SIGTERM from outside the run, before
+power, ir, levels, goals, faults and record had reported. Its verdicts:
+
+==========================  =========================================================
+Verdict                     Checks
+==========================  =========================================================
+PASS                        lock, size, design, crossings, equiv, rtl, placement,
+                            grid, macros, lvs, drc, parasitics, corners, slack,
+                            electrical, clocks, exceptions, constrained, sdc, routing
+N/A                         antenna (no rules in the kit), frozen, rebuilt
+FAIL                        structure (fixed above), bench, gatesim
+ERROR                       coverage, mutants
+Not reached                 power, ir, levels, goals, faults, record
+==========================  =========================================================
+
+``bench`` failed one random run (``test=random,seed=6``, an ``UNLOAD_X``
+mismatch on ``u_engine5``), and ``coverage`` and ``mutants`` stopped on
+failing runs of the bench on the RTL. ``gatesim`` failed the same run on the
+synthesized netlist, and three runs on the final netlist found no verdict in
+20 minutes. These rest on the RTL and the bench, not on the layout. The
+whole run was not repeated on the final build. ``lvs`` took the fakeram
+macros as black boxes drawn as their LEF pins, since the kit has no layout
+for them and the GDS leaves their cells empty.

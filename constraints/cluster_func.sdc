@@ -55,6 +55,29 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
+# engine chains 0 to 15
+set engine_scan_in {}
+set engine_scan_out {}
+set engine_scan_in_pins {}
+set engine_scan_out_pins {}
+for {set engine 0} {$engine < 8} {incr engine} {
+    foreach half {0 1} {
+        set chain [expr {2 * $engine + $half}]
+        lappend engine_scan_in "scan_in\[$chain\]"
+        lappend engine_scan_out "scan_out\[$chain\]"
+        lappend engine_scan_in_pins "u_engine$engine/scan_in\[$half\]"
+        lappend engine_scan_out_pins "u_engine$engine/scan_out\[$half\]"
+    }
+}
+# scan_en is 0 here, so every scan flop of an engine takes its D input and scan data reaches none of its registers.
+# The engine's RTL reads scan_in in no register, and its equivalence check holds scan_en at 0. The engine's timing view
+# keeps the arc from scan_in because the case analysis of its scan muxes is not in the view. Only setup is dropped,
+# and hold stays checked.
+set_false_path -setup -from [get_ports $engine_scan_in] -to [get_pins $engine_scan_in_pins]
+# An engine's scan output is defined only in scan shift. In functional use it carries the state of its chain's last
+# flop, which nothing reads. Only setup is dropped, and hold stays checked.
+set_false_path -setup -through [get_pins $engine_scan_out_pins] -to [get_ports $engine_scan_out]
+
 # apb
 set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]

@@ -64,6 +64,19 @@ scheme = "qualified"
 from = ["u_apb_regs.read_data*", "u_apb_regs.error*"]
 reason = "read data and error are held by the core while its acknowledge is high, and the APB side samples them only behind the synchronized acknowledge"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[1]", "apb_addr[0]"]
+reason = "registers lie at word addresses, so bits 1:0 of the byte address are not read (Kielder-SAP interface, Cluster ports and APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_wdata[31]", "apb_wdata[30]", "apb_wdata[29]", "apb_wdata[28]", "apb_wdata[27]", "apb_wdata[26]", "apb_wdata[25]", "apb_wdata[24]",
+    "apb_wdata[23]", "apb_wdata[22]", "apb_wdata[21]", "apb_wdata[20]", "apb_wdata[19]", "apb_wdata[18]", "apb_wdata[17]", "apb_wdata[16]",
+]
+reason = "no writable field lies above bit 15, so bits 31:16 of the write data are not read (Kielder-SAP interface, Cluster ports and APB registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]

@@ -23,6 +23,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_input_buffers $port_buffer
 
 detailed_placement
 optimize_mirroring

@@ -12,20 +12,22 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 keep_long_nets_high $long_net_ports $long_net_layers
+widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only
 
-# The first look is at sign-off's own parasitics, and later rounds extract afresh.
+# The report before the repair reads the parasitics that the make rule chose. The repair extracts afresh before each
+# round.
 remove_fillers
-foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+foreach corner {slow fast} spef $::env(ECO_SPEF) {
+    read_spef -corner $corner $spef
 }
 set rpt $build/6_2_eco
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $rpt.before
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rpt.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt.before
 
-repair_routed_top $setup_margin $hold_margin $eco_rounds
+repair_routed_top $setup_margin $hold_margin $eco_slew_margin $eco_rounds
 
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $rpt.after
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rpt.after

@@ -31,6 +31,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_input_buffers $port_buffer
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -219,3 +219,24 @@ proc remove_unloaded_buffers {net} {
     odb::dbNet_destroy $net
     if {$input ne "NULL"} { remove_unloaded_buffers $input }
 }
+
+# Repair takes out a port's buffer where it gains nothing by it, but every input that switches must keep one. A bare
+# input gets its buffer back, to be placed by the next legalization.
+proc restore_input_buffers {cell} {
+    set count 0
+    foreach port [get_ports [all_inputs]] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set name [regsub -all {[][]} [get_full_name $port] _]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name ${name}_buffer \
+            -net_name ${name}_buffered
+        incr count
+    }
+    return $count
+}

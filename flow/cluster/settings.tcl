@@ -69,6 +69,9 @@ set hold_cells {*/HB*xp67_ASAP7_75t_L}
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 set congestion_iterations 100
 set eco_rounds 3
+# The routed repair keeps 10% of the slew limit in hand. Sign-off's extraction reads up to 70% more slew than the
+# router's at the far end of a wire over an engine, which this margin does not cover.
+set eco_slew_margin 10
 
 # fill, of each threshold flavour, since a gap takes the implant of its neighbours
 set filler_cells {}

@@ -19,3 +19,9 @@ engine-route-fixed-rtl,db6ab7a,engine,detailed route,0.066,0.000,0.009,,0,,one l
 flat-first,6e93b0d,both,flat timing,-0.177,,0.003,,,,misses only func-mode scan feed-throughs; skew 87.1 ps SS; idle ratio 7.7% (estimate)
 checks-first,bcb7456,both,own checks,,,,,,,turnaround 26 cycles in 16 turnarounds; iteration 41285 cycles; 0 unknown controls after reset (RTL and engine netlist); scan shift 18 chains 0 errors
 bench-fixed-rtl,db6ab7a,cluster,bench,,,,,,,16 of 16 bench items on RTL in 70 s; iteration_cycles 41308 = 0.960 of budget; mutants not run (RTL as read for mutation fails the bench)
+cluster-route-views,f4b91e2,cluster,final,0.049,0.000,-0.007,,0,501171,engine views of the fixed RTL; scan setup exceptions in func; flow extraction; 26919 top cells
+cluster-signoff-first,f4b91e2,cluster,sign-off timing,-0.024,-0.049,-0.008,,,,slack FAIL (clock gate ENA; SI hold -7.6 ps SS); slew 171 pins over (wires over engines); presetn bare; clocks PASS
+cluster-crossing-rule,f4b91e2,cluster,clock tree,,,,,,,M7 x2 rule on 517 nets crossing the lower row; engines 85.2 ps off the top's registers; rejected
+cluster-eco,f4b91e2,cluster,routed repair,0.161,0.000,0.006,,0,501172,bare inputs get their buffer back; 10% slew margin; flow extraction; 26192 top cells
+cluster-signoff-eco,27f372e,cluster,sign-off timing,0.110,,-0.001,,0,501172,clocks PASS; output hold shift FF -1.4 ps on apb_rdata; slew 154 pins over (wires over engines); port buffers PASS
+signoff-engine,523179a,engine,sign-off,0.048,,0.009,,0,62146,whole run; every check passes but record (no row yet); IR 0.63%; skew 54.5 ps; power 89.2 mW

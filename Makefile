@@ -254,7 +254,7 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(ENGINE_GDS) flow/common
 	    --lef $(TECH_LEF) $(CLUSTER_CELL_LEFS) $(ENGINE_LEF) --gds $(CLUSTER_CELL_GDS) --empty ksap_engine \
 	    --out $(CLUSTER_BUILD)/final_top.gds > $(CLUSTER_BUILD)/final_gds.log 2>&1 || { tail -n 20 $(CLUSTER_BUILD)/final_gds.log; exit 1; }
 	$(GDS_PYTHON) flow/cluster/merge_gds.py --top $(CLUSTER_BUILD)/final_top.gds --block ksap_engine $(ENGINE_GDS) \
-	    --library '.*_ASAP7_75t_(L|SL|R)|fakeram.*' --out $@ >> $(CLUSTER_BUILD)/final_gds.log 2>&1 \
+	    --def $< --lef $(ENGINE_LEF) --library '.*_ASAP7_75t_(L|SL|R)|fakeram.*' --out $@ >> $(CLUSTER_BUILD)/final_gds.log 2>&1 \
 	    || { tail -n 20 $(CLUSTER_BUILD)/final_gds.log; exit 1; }
 
 $(CLUSTER_BUILD)/5_route.png: flow/cluster/route_picture.tcl $(CLUSTER_BUILD)/final.def

@@ -25,3 +25,4 @@ cluster-crossing-rule,f4b91e2,cluster,clock tree,,,,,,,M7 x2 rule on 517 nets cr
 cluster-eco,f4b91e2,cluster,routed repair,0.161,0.000,0.006,,0,501172,bare inputs get their buffer back; 10% slew margin; flow extraction; 26192 top cells
 cluster-signoff-eco,27f372e,cluster,sign-off timing,0.110,,-0.001,,0,501172,clocks PASS; output hold shift FF -1.4 ps on apb_rdata; slew 154 pins over (wires over engines); port buffers PASS
 signoff-engine,523179a,engine,sign-off,0.048,,0.009,,0,62146,whole run; every check passes but record (no row yet); IR 0.63%; skew 54.5 ps; power 89.2 mW
+ci-clone,5f73a4b,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: passes in 22 min 7 s under load; mutants PASS at both levels; placed engine EQUIVALENT to the RTL

@@ -10,6 +10,8 @@ engine,bench_solve_start_ns,7134
 engine,cell_area_um2,6855.92
 engine,core_area_um2,60008.9
 engine,die_area_um2,62145.8
+engine,excepted_endpoints,0
+engine,exceptions,4
 engine,hold_slack_ns,0.008608
 engine,period_ns,1.25
 engine,power_mw,89.2212

@@ -17,4 +17,5 @@ engine,period_ns,1.25
 engine,power_mw,89.2212
 engine,setup_slack_ns,0.047512
 engine,synth_cells,34399
+engine,timed_endpoints,36288
 engine,wire_length_um,664185

@@ -64,6 +64,12 @@ scheme = "qualified"
 from = ["u_apb_regs.read_data*", "u_apb_regs.error*"]
 reason = "read data and error are held by the core while its acknowledge is high, and the APB side samples them only behind the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+reason = "in functional mode scan_en is 0, so every engine scan flop selects its D input and nothing on the engine scan inputs is captured; the functional SDC drops only their setup check, and shift mode times them at 10 ns"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_addr[1]", "apb_addr[0]"]

@@ -26,7 +26,9 @@ if {[llength $typical_only]} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 10 [get_ports {ld_ready res_valid res_data[*] scan_out[*]}]
-set_load 20 [get_ports {apb_rdata[*] apb_ready apb_slverr irq}]
+# The APB bus loads its outputs with 20 fF. Hold takes the 10 fF of the other outputs, as in the shift mode.
+set_load -max 20 [get_ports {apb_rdata[*] apb_ready apb_slverr irq}]
+set_load -min 10 [get_ports {apb_rdata[*] apb_ready apb_slverr irq}]
 
 source /opt/signoff/sdc.tcl
 
@@ -56,27 +58,17 @@ set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # engine chains 0 to 15
-set engine_scan_in {}
-set engine_scan_out {}
-set engine_scan_in_pins {}
-set engine_scan_out_pins {}
-for {set engine 0} {$engine < 8} {incr engine} {
-    foreach half {0 1} {
-        set chain [expr {2 * $engine + $half}]
-        lappend engine_scan_in "scan_in\[$chain\]"
-        lappend engine_scan_out "scan_out\[$chain\]"
-        lappend engine_scan_in_pins "u_engine$engine/scan_in\[$half\]"
-        lappend engine_scan_out_pins "u_engine$engine/scan_out\[$half\]"
-    }
-}
+set engine_scan_in [lrange $core_scan_in 0 15]
+set engine_scan_out [lrange $core_scan_out 0 15]
 # scan_en is 0 here, so every scan flop of an engine takes its D input and scan data reaches none of its registers.
-# The engine's RTL reads scan_in in no register, and its equivalence check holds scan_en at 0. The engine's timing view
-# keeps the arc from scan_in because the case analysis of its scan muxes is not in the view. Only setup is dropped,
-# and hold stays checked.
-set_false_path -setup -from [get_ports $engine_scan_in] -to [get_pins $engine_scan_in_pins]
+# These ports feed only the engines' chains. The engine's RTL reads scan_in in no register, and its equivalence check
+# holds scan_en at 0. The engine's timing view keeps the arc from scan_in because the case analysis of its scan muxes
+# is not in the view. The exception names the ports only, so that flat timing across both levels applies it too. Only
+# setup is dropped, and hold stays checked.
+set_false_path -setup -from [get_ports $engine_scan_in]
 # An engine's scan output is defined only in scan shift. In functional use it carries the state of its chain's last
-# flop, which nothing reads. Only setup is dropped, and hold stays checked.
-set_false_path -setup -through [get_pins $engine_scan_out_pins] -to [get_ports $engine_scan_out]
+# flop, which nothing reads, and these ports carry nothing else. Only setup is dropped, and hold stays checked.
+set_false_path -setup -to [get_ports $engine_scan_out]
 
 # apb
 set apb [at_mean_arrival pclk]

@@ -469,6 +469,12 @@ the two drops add. Every SRAM counts as active for IR analysis, at 2.0 mW a
 SLVT only where slack needs it, because leakage at 100 C is part of the
 idle budget. SLVT is at most 35% of cells.
 
+Supply enters the top through bumps on its M9 straps, 10 um pads at a
+pitch of 54 um in both directions for each supply, with the VSS bumps half
+a pitch off the VDD bumps in both directions. Each supply has 200 bumps, in
+20 columns and 10 rows. The VDD rows start a quarter pitch from the
+die's south edge and the VSS rows three quarters. For the drop analysis each pad feeds its strap along its whole width.
+
 Idle power
 ~~~~~~~~~~
 

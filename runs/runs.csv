@@ -27,3 +27,4 @@ cluster-signoff-eco,27f372e,cluster,sign-off timing,0.110,,-0.001,,0,501172,cloc
 signoff-engine,523179a,engine,sign-off,0.048,,0.009,,0,62146,whole run; every check passes but record (no row yet); IR 0.63%; skew 54.5 ps; power 89.2 mW
 ci-clone,5f73a4b,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: passes in 22 min 7 s under load; mutants PASS at both levels; placed engine EQUIVALENT to the RTL
 signoff-cluster,97e5c75,cluster,sign-off,0.110,,-0.001,,0,582680,"whole run FAIL: crossings (scan), IR VSS 2.06%, levels; open: slew 154 pins, shift hold -1.4 ps, record; 24 checks pass incl. LVS, DRC, gatesim, mutants"
+signoff-engine-pass,8954298,engine,sign-off,0.048,,0.009,,0,62146,"whole run with --record: SIGNOFF PASS, 27 checks; same figures as signoff-engine; IR 0.63% VSS, 0.54% VDD; port skew 36.8 ps; lines 99.48%, branches 99.32%; 71 min beside other runs"

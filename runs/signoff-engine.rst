@@ -1,12 +1,16 @@
-Engine sign-off, first whole run
-================================
+Engine sign-off
+===============
 
-The whole sign-off command ran on the engine built from commit 523179a
-(one lane, outline frozen at 259.2 by 239.76 um), in 48 minutes. Every
-check passed except ``record``, which failed because ``runs/signoff.csv``
-had no row for the engine yet. A run of the checks that give recorded
-figures, with ``--record``, followed to write that row. The summary the
-command printed is in ``runs/signoff-engine/summary.txt``.
+The whole sign-off command ran twice on the engine built from the RTL of
+commit 523179a (one lane, outline frozen at 259.2 by 239.76 um). The first
+run, in 48 minutes, passed every check except ``record``, which failed
+because ``runs/signoff.csv`` had no row for the engine yet. The second
+run (``signoff-engine-pass``, at commit 8954298, whose engine inputs are
+those of the first) ran with ``--record`` in 71 minutes beside other work
+and ended ``SIGNOFF PASS engine``. It wrote the same 20 figures that the
+recorded checks had written before, so ``runs/signoff.csv`` did not
+change. The summary the command printed is in
+``runs/signoff-engine/summary.txt``.
 
 ===========================  =====================================
 Figure                       Value
@@ -25,6 +29,11 @@ Router violations            0
 Synthesized cells            34,399
 Bench on RTL                 15 items, 19.8 s of simulation
 ===========================  =====================================
+
+Line coverage over the benches is 99.48% (952 of 957) and branch coverage
+99.32% (439 of 442), with no exclusion. The lines not reached are the
+default arms of two case statements in the port logic and the branch for a
+negative count in the rescaling unit. No bench run reaches them.
 
 Gate simulation passed every bench run on the synthesized and the final
 netlists from three random starts and from all ones (24 items). Mutants

@@ -33,6 +33,6 @@ foreach {layer width pitch} [concat $spine_straps $mesh_straps] {
     }
 }
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks {*}$excluded
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_tracks -min_distance_in_tracks {*}$excluded
 
 save_stage 2_2_pins

@@ -16,6 +16,9 @@ set stream_ports {ld_valid ld_ready ld_data* res_valid res_ready res_data*}
 set south_ports {clk rst_n}
 set west_ports {pclk presetn apb_* irq test_mode scan_en scan_in* scan_out*}
 set stream_span 240.0
+# Stream wires cross an engine in one M7 piece, and most of their load is coupling to the wire beside them, which
+# sign-off's extraction puts at the far end. Pins four tracks apart keep fewer wires side by side.
+set pin_min_tracks 4
 set pin_hor_layer M6
 set pin_ver_layer M7
 set strap_clearance 0.3

@@ -444,7 +444,7 @@ include tools/flat.mk
 
 FLAT_BUILD := build/flat
 IDLE_BUILD := build/idle
-FLAT_CLUSTER_STAGE ?= 6_1_final
+FLAT_CLUSTER_STAGE ?= $(CLUSTER_FINAL)
 FLAT_CLUSTER_SIGNOFF ?= build/signoff-cluster
 FLAT_ENGINE_SIGNOFF ?= build/signoff-engine
 SKEW_LIMIT_PS := 100

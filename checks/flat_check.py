@@ -56,6 +56,10 @@ for mode in modes:
                  f"flat_boundary_{direction}_hold_slack_ns_{mode}_slow",
                  f"flat_boundary_{direction}_hold_slack_ns_{mode}_fast"]
     keys.append(f"unannotated_loaded_drivers_{mode}")
+    excepted = f"flat_boundary_scan_setup_excepted_{mode}"
+    if figures.get(excepted) == 1:
+        print(f"{excepted} 1")
+        keys.remove(f"flat_boundary_scan_setup_slack_ns_{mode}_slow")
     for key in keys:
         if key not in figures:
             fail(f"no {key} in the {mode} session")
@@ -82,8 +86,8 @@ for corner in ("slow", "fast"):
         misses.append(f"clock_skew_ps_{corner}")
 
 print("basis estimate where a path passes an SRAM, whose typical-only view is derated by 10%")
-print(f"flat_setup_slack_ns {min(setup):.3f}")
-print(f"flat_hold_slack_ns {min(hold):.3f}")
+print(f"flat_setup_slack_ns {min(setup):.4f}")
+print(f"flat_hold_slack_ns {min(hold):.4f}")
 print(f"clock_skew_ps {max(skews):.1f}")
 if misses:
     print(f"misses {' '.join(misses)}")

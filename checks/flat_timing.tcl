@@ -8,9 +8,9 @@ set report_dir $::env(FLAT_REPORTS)
 proc slack_ns {side corner} {
     expr {[worst_slack -$side -scene $corner] / 1000.0}
 }
-puts [format "flat_setup_slack_ns_%s_slow %.3f" $mode [slack_ns max slow]]
+puts [format "flat_setup_slack_ns_%s_slow %.4f" $mode [slack_ns max slow]]
 foreach corner $corners {
-    puts [format "flat_hold_slack_ns_%s_%s %.3f" $mode $corner [slack_ns min $corner]]
+    puts [format "flat_hold_slack_ns_%s_%s %.4f" $mode $corner [slack_ns min $corner]]
 }
 elapsed slack
 
@@ -44,7 +44,15 @@ set boundary [open $report_dir/boundary_$mode.rpt w]
 foreach {direction pins} [list in $engine_inputs out $engine_outputs scan $engine_scan] {
     foreach {side corner} {max slow min slow min fast} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        puts [format "flat_boundary_%s_%s_slack_ns_%s_%s %.3f" $direction $check $mode $corner \
+        # In functional use the constraints drop setup on the scan feed-throughs, so none may be left to time.
+        if {$direction eq "scan" && $mode eq "func" && $side eq "max"} {
+            if {[llength [find_timing_paths -through [get_pins $pins] -path_delay max -scenes slow -group_path_count 1]]} {
+                error "a setup path through the engines' scan pins is timed in the func mode"
+            }
+            puts "flat_boundary_scan_setup_excepted_func 1"
+            continue
+        }
+        puts [format "flat_boundary_%s_%s_slack_ns_%s_%s %.4f" $direction $check $mode $corner \
             [boundary_slack $side $corner $pins]]
         with_output_to_variable text {
             report_checks -through [get_pins $pins] -path_delay $side -scenes $corner -group_path_count 10 \

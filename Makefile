@@ -473,14 +473,21 @@ flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_L
 $(FLAT_BUILD) $(IDLE_BUILD):
 	mkdir -p $@
 
-# setup at SS, hold at SS and FF, in both modes, with the core skew of clk over the registers of both levels
-check-flat-timing: $(FLAT_BUILD)/func.log $(FLAT_BUILD)/shift.log checks/flat_check.py
-	python3 checks/flat_check.py --skew-limit $(SKEW_LIMIT_PS) --log $(FLAT_BUILD)/func.log --log $(FLAT_BUILD)/shift.log \
+# setup at SS, hold at SS and FF, in both modes, with the core skew of clk over the registers of both levels, one
+# session for each mode and corner
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).log))
+
+check-flat-timing: $(FLAT_SESSIONS) checks/flat_check.py
+	python3 checks/flat_check.py --skew-limit $(SKEW_LIMIT_PS) $(foreach log,$(FLAT_SESSIONS),--log $(log)) \
 	    --source "engine $(FLAT_ENGINE_NETLIST) $(call engine_spef,slow,SS) $(call engine_spef,fast,FF)" \
 	    --source "cluster $(FLAT_CLUSTER_NETLIST) $(call cluster_spef,slow,SS) $(call cluster_spef,fast,FF)" | tee $(FLAT_BUILD)/flat.txt
 
-$(FLAT_BUILD)/%.log: checks/flat_timing.tcl checks/flat_design.tcl constraints/cluster_%.sdc FORCE | $(FLAT_BUILD)
-	FLAT_MODE=$* FLAT_SDC=constraints/cluster_$*.sdc FLAT_REPORTS=$(FLAT_BUILD) $(flat_settings) \
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+$(FLAT_SESSIONS): $(FLAT_BUILD)/%.log: checks/flat_timing.tcl checks/flat_design.tcl FORCE | $(FLAT_BUILD)
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	FLAT_SDC=constraints/cluster_$(call flat_mode,$*).sdc FLAT_REPORTS=$(FLAT_BUILD) $(flat_settings) \
 	$(call flat_session,checks/flat_timing.tcl,$@)
 
 # standard-cell power at SS with all engines idle, over that with all solving, from the workload's windows

@@ -25,7 +25,7 @@ def read_log(path):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--log", action="append", required=True, help="one mode's session")
+parser.add_argument("--log", action="append", required=True, help="one session, of one mode at one corner")
 parser.add_argument("--skew-limit", type=float, required=True, help="ps")
 parser.add_argument("--source", action="append", default=[], help="level and netlist, for the record")
 args = parser.parse_args()
@@ -35,16 +35,25 @@ for source in args.source:
 
 figures = {}
 modes = []
+sessions = set()
 for path in args.log:
     found, seconds = read_log(path)
-    mode_names = {re.match(r"flat_setup_slack_ns_(\w+)_slow$", key).group(1) for key in found
-                  if re.match(r"flat_setup_slack_ns_(\w+)_slow$", key)}
-    if len(mode_names) != 1:
-        fail(f"{path} gives setup slack for {sorted(mode_names) or 'no mode'}")
-    mode = mode_names.pop()
-    modes.append(mode)
+    tags = {re.match(r"flat_hold_slack_ns_(\w+)_(slow|fast)$", key).groups() for key in found
+            if re.match(r"flat_hold_slack_ns_(\w+)_(slow|fast)$", key)}
+    if len(tags) != 1:
+        fail(f"{path} gives hold slack for {sorted(tags) or 'no mode and corner'}")
+    mode, corner = tags.pop()
+    if (mode, corner) in sessions:
+        fail(f"{path} repeats the session of mode {mode} at the {corner} corner")
+    sessions.add((mode, corner))
+    if mode not in modes:
+        modes.append(mode)
     figures.update(found)
-    print(f"flat_seconds_{mode} {seconds:.0f}")
+    print(f"flat_seconds_{mode}_{corner} {seconds:.0f}")
+for mode in modes:
+    for corner in ("slow", "fast"):
+        if (mode, corner) not in sessions:
+            fail(f"no session of mode {mode} at the {corner} corner")
 
 setup = []
 hold = []
@@ -55,22 +64,23 @@ for mode in modes:
         keys += [f"flat_boundary_{direction}_setup_slack_ns_{mode}_slow",
                  f"flat_boundary_{direction}_hold_slack_ns_{mode}_slow",
                  f"flat_boundary_{direction}_hold_slack_ns_{mode}_fast"]
-    keys.append(f"unannotated_loaded_drivers_{mode}")
+    annotation = [f"unannotated_loaded_drivers_{mode}_slow", f"unannotated_loaded_drivers_{mode}_fast"]
     excepted = f"flat_boundary_scan_setup_excepted_{mode}"
     if figures.get(excepted) == 1:
         print(f"{excepted} 1")
         keys.remove(f"flat_boundary_scan_setup_slack_ns_{mode}_slow")
-    for key in keys:
+    for key in keys + annotation:
         if key not in figures:
-            fail(f"no {key} in the {mode} session")
+            fail(f"no {key} in the {mode} sessions")
         print(f"{key} {figures[key]:g}")
     setup.append(figures[keys[0]])
     hold += [figures[keys[1]], figures[keys[2]]]
-    for key in keys[:-1]:
+    for key in keys:
         if figures[key] < 0:
             misses.append(key)
-    if figures[keys[-1]] > 0:
-        misses.append(keys[-1])
+    for key in annotation:
+        if figures[key] > 0:
+            misses.append(key)
 
 if "func" not in modes:
     fail("no session in the func mode, which gives the skew")
@@ -79,7 +89,7 @@ for corner in ("slow", "fast"):
     for key in (f"clock_skew_ps_{corner}", f"registers_latency_min_ps_{corner}", f"registers_latency_max_ps_{corner}",
                 f"srams_latency_min_ps_{corner}", f"srams_latency_max_ps_{corner}"):
         if key not in figures:
-            fail(f"no {key} in the func session")
+            fail(f"no {key} in the func sessions")
         print(f"{key} {figures[key]:g}")
     skews.append(figures[f"clock_skew_ps_{corner}"])
     if figures[f"clock_skew_ps_{corner}"] > args.skew_limit:

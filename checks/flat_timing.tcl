@@ -1,17 +1,21 @@
+# One corner a session, as sign-off times them, since the constraints place the port delays at the clock's mean
+# arrival, and with two corners loaded that arrival mixes them.
 set mode $::env(FLAT_MODE)
-set corners {slow fast}
+set corner $::env(FLAT_CORNER)
+set corners [list $corner]
+set tag ${mode}_$corner
 source [file dirname [info script]]/flat_design.tcl
-check_annotation $mode
+check_annotation $tag
 set report_dir $::env(FLAT_REPORTS)
 
-# worst slack of each check at each corner, setup at the slow corner only
+# worst slack of each check, setup at the slow corner only
 proc slack_ns {side corner} {
     expr {[worst_slack -$side -scene $corner] / 1000.0}
 }
-puts [format "flat_setup_slack_ns_%s_slow %.4f" $mode [slack_ns max slow]]
-foreach corner $corners {
-    puts [format "flat_hold_slack_ns_%s_%s %.4f" $mode $corner [slack_ns min $corner]]
+if {$corner eq "slow"} {
+    puts [format "flat_setup_slack_ns_%s_slow %.4f" $mode [slack_ns max slow]]
 }
+puts [format "flat_hold_slack_ns_%s_%s %.4f" $mode $corner [slack_ns min $corner]]
 elapsed slack
 
 # Paths across the engine boundary, into the engines' port registers and out of them, with the scan chains apart.
@@ -30,7 +34,7 @@ foreach pin $engine_pins {
         lappend engine_outputs $pin
     }
 }
-puts "boundary_pins_$mode [llength $engine_pins]"
+puts "boundary_pins_$tag [llength $engine_pins]"
 
 proc boundary_slack {side corner pins} {
     set paths [find_timing_paths -through [get_pins $pins] -path_delay $side -scenes $corner -group_path_count 1]
@@ -40,9 +44,10 @@ proc boundary_slack {side corner pins} {
     expr {[tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] / 1000.0}
 }
 
-set boundary [open $report_dir/boundary_$mode.rpt w]
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set boundary [open $report_dir/boundary_$tag.rpt w]
 foreach {direction pins} [list in $engine_inputs out $engine_outputs scan $engine_scan] {
-    foreach {side corner} {max slow min slow min fast} {
+    foreach side $checks {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         # In functional use the constraints drop setup on the scan feed-throughs, so none may be left to time.
         if {$direction eq "scan" && $mode eq "func" && $side eq "max"} {
@@ -62,7 +67,7 @@ foreach {direction pins} [list in $engine_inputs out $engine_outputs scan $engin
     }
 }
 # worst data paths across the boundary in full
-foreach {side corner} {max slow min fast} {
+foreach side $checks {
     with_output_to_variable text {
         report_checks -through [get_pins [concat $engine_inputs $engine_outputs]] -path_delay $side -scenes $corner \
             -format full_clock_expanded -digits 1
@@ -73,11 +78,11 @@ close $boundary
 elapsed boundary
 
 with_output_to_variable text {
-    report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1
-    report_checks -path_delay min -scenes slow -group_path_count 20 -format end -digits 1
-    report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1
+    foreach side $checks {
+        report_checks -path_delay $side -scenes $corner -group_path_count 20 -format end -digits 1
+    }
 }
-set file [open $report_dir/paths_$mode.rpt w]
+set file [open $report_dir/paths_$tag.rpt w]
 puts $file $text
 close $file
 
@@ -116,7 +121,7 @@ proc clock_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-set latencies [open $report_dir/latency.tsv w]
+set latencies [open $report_dir/latency_$corner.tsv w]
 puts $latencies "corner\tpin\tlatency_ps"
 foreach corner $corners {
     foreach {kind pins} [list registers $registers srams $srams] {

@@ -10,9 +10,9 @@ cluster testbench) or the flow run that covers the case.
 =====  =====================================================  ========  ===============================================  ===============================
 Case   Failing case                                           Severity  Fix                                              Covered by
 =====  =====================================================  ========  ===============================================  ===============================
-R1     The root clock gate is closed while the core reset is  high      The gate is open while the engine's reset is     four-state reset simulation;
-       asserted, so engine registers never see the reset and            asserted and for 16 cycles after it. Minimum     bench ``test=reset``
-       the first load starts from an unknown state. A reset             ``rst_n`` length covers synchronizer, reset
+R1     The root clock gate is closed while the core reset is  high      The gate is open while the engine's reset is     four-state reset simulation
+       asserted, so engine registers never see the reset and            asserted and for 16 cycles after it. Minimum     (run checks-freeze); bench
+       the first load starts from an unknown state. A reset             ``rst_n`` length covers synchronizer, reset      ``test=reset``
        in mid-solve closes the gate before deeper registers             tree, gate and deepest reset pipeline.
        are reset.
 R2     Two unloads drive the result OR chain at once, and     high      An engine is busy until its last beat has left   bench ``test=results``
@@ -31,15 +31,16 @@ R5     A zero residual returns a stale x, because x is        medium    alpha = 
        neither read nor written in the first iteration.                 x is written as zero in the first iteration.
                                                                         Zero-norm status bit.
 R6     Round-to-nearest-even can carry out of 0x7FFF, which   high      ``ksap_rescale`` is an exponent stage over all   trial synthesis of the rounding
-       needs the site exponent raised, not only a rounding              24 values followed by a shift stage, with        change before freeze; the
-       block.                                                           margin and spare room beside it.                 change's own bench cases
+       needs the site exponent raised, not only a rounding              24 values followed by a shift stage, with        change before freeze (run
+       block.                                                           margin and spare room beside it.                 eco-trial, runs/eco-trial.rst)
 R7     The plan's units need about 45,000 cells an engine,    high      The update pass borrows the lanes' and the dot   first synthesis count and the
        not 28,000.                                                      unit's multipliers. Write data comes from the    LANES choice (runs/)
                                                                         pipeline registers. The outline is sized from
                                                                         the first synthesis.
 R8     The idle ratio at SS 100 C is set by leakage and the   medium    LVT first, SLVT only where slack needs it. The   idle-ratio and SLVT-share
        ungated top, about 18%.                                          top's stream and chain registers are gated by    scripts on the routed cluster
-                                                                        their valid bits.
+                                                                        their valid bits.                                (runs idle-freeze and
+                                                                                                                         engine-route-fixed-rtl)
 R9     A core reset clears the APB read data while the APB    medium    The ``clk`` side's acknowledge and read-data     bench ``test=reset_cdc``
        side captures it.                                                holding registers are cleared when the request
                                                                         falls, not by the core reset. An access during

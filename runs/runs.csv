@@ -28,3 +28,12 @@ signoff-engine,523179a,engine,sign-off,0.048,,0.009,,0,62146,whole run; every ch
 ci-clone,5f73a4b,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: passes in 22 min 7 s under load; mutants PASS at both levels; placed engine EQUIVALENT to the RTL
 signoff-cluster,97e5c75,cluster,sign-off,0.110,,-0.001,,0,582680,"whole run FAIL: crossings (scan), IR VSS 2.06%, levels; open: slew 154 pins, shift hold -1.4 ps, record; 24 checks pass incl. LVS, DRC, gatesim, mutants"
 signoff-engine-pass,8954298,engine,sign-off,0.048,,0.009,,0,62146,"whole run with --record: SIGNOFF PASS, 27 checks; same figures as signoff-engine; IR 0.63% VSS, 0.54% VDD; port skew 36.8 ps; lines 99.48%, branches 99.32%; 71 min beside other runs"
+checks-freeze,cf780c2,both,own checks,,,,,,,"turnaround 26 cycles in 16 turnarounds; 0 unknown of 349 controls after a four-state reset (RTL) and of 43 (placed engine netlist); scan shift 18 cluster chains and 2 engine chains, 0 errors"
+cluster-try-pins2,3402935,cluster,sign-off checks,-0.040,-0.114,0.008,,0,,"ir, slack, electrical, crossings on the rebuilt cluster (pins two tracks apart): crossings and shift hold pass; setup misses on 3 load-stream inputs; slew 144 pins over, worst 0.516 ns; IR not judged (engine figures absent while the engine ran)"
+cluster-try-pins4,fc47807,cluster,sign-off checks,0.057,0.000,0.007,,0,,"slack and electrical on a trial with pins four tracks apart: setup met; slew 87 pins over, worst 0.487 ns"
+engine-goals,cf780c2,engine,sign-off checks,,,,,,62146,"placement and goals: die_area_um2 62146 within its goal"
+flat-freeze,13e1244,both,flat timing,0.038,,-0.0001,,,,"one session per mode and corner; both netlists with sign-off's parasitics of each level; scan feed-throughs excepted in func; hold -0.1 ps at FF on apb_rdata[7] (sign-off +7.3 ps); boundary hold +0.013 ns; skew 65.2 ps FF, 62.6 ps SS"
+idle-freeze,6d8116c,both,idle ratio,,,,,,,"idle 10.33 mW over the solve's standard-cell power: 7.3% (estimate, 100% of registers simulated); one colour 54.4%; channels 11.664 um on the same layout"
+eco-count-frozen,cf780c2,engine,synthesis,,,,,,,"rounding patch on the frozen RTL: 35,273 cells; 1,768 instances changed, 5.14% of 34,418 (bound 2,910, 8.45%)"
+channels-freeze,6d8116c,cluster,floorplan check,,,,,,,"channels 11.664 um (limit 12) with no cell in them, on the layout of run signoff-cluster-open"
+signoff-cluster-open,cf780c2,cluster,sign-off,0.057,,0.0073,,0,582675,"whole run with --record: SIGNOFF OPEN, 28 checks pass; electrical open on slew (87 pins at SS, worst 0.487 ns); IR 1.43% VDD, 1.47% VSS; port skew 20.9 ps; power 715.6 mW; 71 min"

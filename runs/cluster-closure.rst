@@ -93,3 +93,9 @@ because detailed routing did not close:
 Wider spacing of the pins over a span of 480 um put the engines' clocks
 80.0 ps off the top's at the clock-tree stage, over its bound, and was
 not taken further. The remaining slew is listed in ``signoff/pending``.
+
+The worst wire's two neighbours are other stream nets, whose port buffers
+stand side by side in the rows along the south edge, so their wires climb
+on adjacent tracks although the pins are four tracks apart. Placing each
+port buffer under its own pin is the next step that these figures point
+to. It has not been tried.

@@ -95,7 +95,10 @@ Wider spacing of the pins over a span of 480 um put the engines' clocks
 not taken further. The remaining slew is listed in ``signoff/pending``.
 
 The worst wire's two neighbours are other stream nets, whose port buffers
-stand side by side in the rows along the south edge, so their wires climb
-on adjacent tracks although the pins are four tracks apart. Placing each
-port buffer under its own pin is the next step that these figures point
-to. It has not been tried.
+stood side by side in the rows along the south edge, so their wires
+climbed on adjacent tracks although the pins are four tracks apart. A
+trial that placed each port buffer under its own pin, taking turns over
+the eleven rows along the south edge (run ``cluster-try-buffers``), left 72
+pins over at SS with the worst at 0.495 ns, with setup +0.072 ns and hold
++0.0095 ns. The worst slew did not improve, so the change was not taken
+into the flow.

@@ -39,3 +39,4 @@ channels-freeze,6d8116c,cluster,floorplan check,,,,,,,"channels 11.664 um (limit
 signoff-cluster-open,cf780c2,cluster,sign-off,0.057,,0.0073,,0,582675,"whole run with --record: SIGNOFF OPEN, 28 checks pass; electrical open on slew (87 pins at SS, worst 0.487 ns); IR 1.43% VDD, 1.47% VSS; port skew 20.9 ps; power 715.6 mW; 71 min"
 clone-rebuild,c5562fe,both,layout,,,,,,,"make cluster-gds in a fresh clone with an empty HOME: both levels to GDS in 8 min 53 s; synthesized netlists, final DEFs, engine LEF and Liberty byte-identical to the signed-off build; GDS identical as layouts, differing only in header dates"
 cluster-try-buffers,d9d8c84,cluster,sign-off checks,0.072,0.000,0.0095,,0,,"slack and electrical on a trial with each stream port buffer under its pin: slew 72 pins over, worst 0.495 ns; not taken into the flow"
+ci-clone-freeze,1a62ee4,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: passes in 14 min 25 s; mutants pass at both levels; placed engine EQUIVALENT to the RTL; early sign-off PARTIAL with no failure at both levels"

@@ -72,3 +72,8 @@ top_supply_layer = "M9"
 figure = "iteration_ratio"
 value = "bench_iteration_cycles / (256.0 * (144.0 / bench_lanes + 24.0) + 28.0)"
 max = 1.02
+
+# outline from the engine outline, 12 um channels and the 2:1 ratio, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 582676.0

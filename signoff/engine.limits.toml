@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# outline from the 52% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 62146.0

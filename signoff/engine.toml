@@ -63,7 +63,3 @@ workload = "test=workload"
 from_ns = "solve_start_ns"
 to_ns = "solve_end_ns"
 
-# The outline that the 52% start gave, frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 62146.0

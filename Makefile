@@ -559,3 +559,6 @@ model-test: model/ksap_model.sv tests/cases/model_selftest.sv
 	grep -q "^MODEL PASS" $(MODEL_BUILD)/run.log && ! grep -q "MODEL FAIL" $(MODEL_BUILD)/run.log || { tail -n 5 $(MODEL_BUILD)/run.log; exit 1; }
 
 .PHONY: model-test
+
+include flow/handoff.mk
+include flow/pictures.mk

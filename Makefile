@@ -562,3 +562,4 @@ model-test: model/ksap_model.sv tests/cases/model_selftest.sv
 
 include flow/handoff.mk
 include flow/pictures.mk
+include eco/eco.mk

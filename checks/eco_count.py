@@ -159,9 +159,16 @@ def read_netlist(path, library):
     inputs = set()
     outputs = []
     cells = {}
+    aliases = {}
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement:
+            continue
+        # a layout's netlist joins some output ports to their nets by assignment
+        match = re.fullmatch(r"assign\s+(\\\S+|[A-Za-z_][\w$]*(\[\d+\])?)\s*=\s*(\\\S+|[A-Za-z_][\w$]*(\[\d+\])?|1'b[01])",
+                             statement)
+        if match:
+            aliases[match.group(1)] = match.group(3)
             continue
         match = re.match(r"(input|output|wire)\s+(\[(\d+):(\d+)\]\s+)?(.+)$", statement, flags=re.S)
         if match:
@@ -206,7 +213,11 @@ def read_netlist(path, library):
                 if net in drivers:
                     raise CountError(f"{path}: net {net} has several drivers")
                 drivers[net] = (name, pin)
+    for net in aliases:
+        if net in drivers:
+            raise CountError(f"{path}: net {net} has several drivers")
     return {"path": path, "inputs": inputs, "outputs": outputs, "cells": cells, "drivers": drivers,
+            "aliases": aliases,
             "library": library}
 
 
@@ -260,6 +271,15 @@ def simulate(netlist, leaves):
             if net in netlist["inputs"]:
                 leaf(net, "input " + net)
                 stack.pop()
+                continue
+            if net in netlist["aliases"]:
+                source = netlist["aliases"][net]
+                if source in values:
+                    values[net] = values[source]
+                    support[net] = support[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
                 continue
             if net not in drivers:
                 raise CountError(f"{netlist['path']}: net {net} has no driver")
@@ -359,6 +379,9 @@ def fanin_cone(netlist, start_nets):
     seen = set()
     while stack:
         net = stack.pop()
+        if net in netlist["aliases"]:
+            stack.append(netlist["aliases"][net])
+            continue
         if net in seen or net not in netlist["drivers"]:
             continue
         seen.add(net)

@@ -1,12 +1,5 @@
 Round r and Dr to nearest even when they are rescaled, and keep truncation for x.
 
-Rounding carries out of 0x7fff only from a positive value that has the smallest sign-bit
-count and 16 ones below its sign bits. The exponent stage looks for such a value beside
-the existing exponent logic, and a carry selects k and e one higher unless either clamp
-acts or e is 127. The shift units add the rounding increment from the half bit and the
-bits under it, and a positive value that still rounds up to 2^15 saturates. The job
-cycles and the turnaround are unchanged.
-
 --- a/rtl/ksap_rescale.sv
 +++ b/rtl/ksap_rescale.sv
 @@ -84,6 +84,9 @@
@@ -14,12 +7,12 @@ cycles and the turnaround are unchanged.
    // exponent stage
    logic [5:0]              low;
 +  logic                    rounding;
-+  logic [38:0]             window;
++  logic [31:0]             carry_at;
 +  logic                    carry;
    logic signed [7:0]       k_q;
    logic signed [7:0]       threshold_q;
    logic signed [7:0]       e_q;
-@@ -96,20 +99,32 @@
+@@ -96,20 +99,33 @@
    logic                    use_b;
    logic [3:0]              slot_a;
    logic [3:0]              slot_b;
@@ -52,69 +45,77 @@ cycles and the turnaround are unchanged.
 +    up = round && shifted[0] && (shifted[1] || (value & below) != 40'd0);
 +    result = shifted[16:1] + 16'(up);
 +
-+    // a positive value that rounds up to 2^15 saturates, which happens only at exponent 127
-+    overflow = !value[39] && result[15];
++    // A positive value that rounds up to 2^15 saturates, which happens only at exponent 127.
++    // It is 0x7fff with the half bit set, so the test needs no increment.
++    overflow = round && !value[39] && &shifted[15:0];
 +    if ((value != 40'd0 && signed'(9'(sign_bits40(value))) < 9'(threshold)) || overflow) begin
        result = value[39] ? 16'h8000 : 16'h7fff;
      end
      return result;
-@@ -226,12 +241,33 @@
+@@ -226,23 +242,50 @@
      end
    end
  
 +  // r and Dr round to nearest even, x truncates
 +  assign rounding = kind != JOB_X;
 +
-+  // Rounding carries out of 0x7fff only for a positive value with low sign bits whose next
-+  // 16 bits are all ones, so the carry is found from low without shifting any value.
-+  assign window = 39'(16'hffff) << (6'd23 - low);
-+
++  // Rounding carries out of 0x7fff only for a positive value with the fewest sign bits whose
++  // next 16 bits are all ones. The test is made on the bank for every sign-bit count at once,
++  // beside the count itself, so that low only picks one flag.
 +  always_comb begin
-+    carry = 1'b0;
-+    for (int v = 0; v < 12; v++) begin
-+      for (int part = 0; part < 2; part++) begin
-+        if (!bank[v][part][39] && &(bank[v][part][38:0] | ~window)) begin
-+          carry = 1'b1;
++    carry_at = '0;
++    for (int count = 0; count < 24; count++) begin
++      for (int v = 0; v < 12; v++) begin
++        for (int part = 0; part < 2; part++) begin
++          if (!bank[v][part][39] && &bank[v][part][38 - count -: 16]) begin
++            carry_at[count] = 1'b1;
++          end
 +        end
 +      end
 +    end
-+    carry = carry && rounding && low <= 6'd23;
 +  end
 +
++  assign carry = rounding && !low[5] && carry_at[low[4:0]];
++
++  // Each case takes its k, threshold (24 - k) and e straight from base and low, so that the
++  // carry only selects among them. The clamps act on e = base - 15 + (24 - low).
    always_ff @(posedge clk) begin
      if (x2) begin
-       logic signed [9:0] k;
+-      logic signed [9:0] k;
        logic signed [9:0] e;
-+      logic              can_raise;
-       k = 10'sd24 - 10'(low);
-       e = base - 10'sd15 + k;
-+      can_raise = e >= -10'sd128 && e < 10'sd127;
+-      k = 10'sd24 - 10'(low);
+-      e = base - 10'sd15 + k;
++      e = base + 10'sd9 - 10'(low);
        if (e < -10'sd128) begin
-         k = k + (-10'sd128 - e);
-         e = -10'sd128;
-@@ -240,9 +276,18 @@
-         k = k - (e - 10'sd127);
-         e = 10'sd127;
+-        k = k + (-10'sd128 - e);
+-        e = -10'sd128;
+-      end
+-      if (e > 10'sd127) begin
+-        k = k - (e - 10'sd127);
+-        e = 10'sd127;
++        k_q <= 8'(-10'sd113 - base);
++        threshold_q <= 8'(base + 10'sd137);
++        e_q <= -8'sd128;
++      end else if (e > 10'sd127) begin
++        k_q <= 8'(10'sd142 - base);
++        threshold_q <= 8'(base - 10'sd118);
++        e_q <= 8'sd127;
++      end else if (carry && e != 10'sd127) begin
++        k_q <= 8'(10'sd25 - 10'(low));
++        threshold_q <= 8'(10'(low) - 10'sd1);
++        e_q <= 8'(e + 10'sd1);
++      end else begin
++        k_q <= 8'(10'sd24 - 10'(low));
++        threshold_q <= 8'(low);
++        e_q <= 8'(e);
        end
 -      k_q <= 8'(k);
 -      threshold_q <= 8'(10'sd24 - k);
 -      e_q <= 8'(e);
-+
-+      // The carry arrives late, so it only selects the raised exponent. That exponent is
-+      // taken from low directly, because neither clamp acts where it applies.
-+      if (carry && can_raise) begin
-+        k_q <= 8'(10'sd25 - 10'(low));
-+        threshold_q <= 8'(10'(low) - 10'sd1);
-+        e_q <= 8'(base - 10'sd14 + 10'sd24 - 10'(low));
-+      end else begin
-+        k_q <= 8'(k);
-+        threshold_q <= 8'(10'sd24 - k);
-+        e_q <= 8'(e);
-+      end
      end
    end
  
-@@ -254,9 +299,15 @@
+@@ -254,9 +297,15 @@
  
    // shift stage, unit a on entry 0 and unit b on entry 1
    always_comb begin

@@ -207,7 +207,7 @@ $(CLUSTER_BUILD)/3_1_global_place.odb: flow/cluster/global_place.tcl $(CLUSTER_B
 	$(call cluster_layout,$<,$(@:.odb=.log))
 $(CLUSTER_BUILD)/3_2_scan_stitch.odb: flow/cluster/scan_stitch.tcl $(CLUSTER_BUILD)/3_1_global_place.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	$(call cluster_layout,$<,$(@:.odb=.log))
-$(CLUSTER_BUILD)/3_3_repair.odb: flow/cluster/repair.tcl $(CLUSTER_BUILD)/3_2_scan_stitch.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
+$(CLUSTER_BUILD)/3_3_repair.odb: flow/cluster/repair.tcl flow/cluster/stream_repeaters.tcl $(CLUSTER_BUILD)/3_2_scan_stitch.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	$(call cluster_layout,$<,$(@:.odb=.log))
 $(CLUSTER_BUILD)/3_4_detail_place.odb: flow/cluster/detail_place.tcl $(CLUSTER_BUILD)/3_3_repair.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	$(call cluster_layout,$<,$(@:.odb=.log))
@@ -225,18 +225,9 @@ $(CLUSTER_BUILD)/5_2_detail_route.odb: flow/cluster/detail_route.tcl $(CLUSTER_B
 $(CLUSTER_BUILD)/6_1_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/5_2_detail_route.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	FINAL_FROM=5_2_detail_route FINAL_STAGE=6_1_final $(call cluster_layout,$<,$(@:.odb=.log))
 
-# Repairs on the routed database, and the final database again from it. Sign-off's own parasitics are read where its
-# last timing run was made on this very layout, and the flow's extraction otherwise. Sign-off's extraction takes a wire
-# over an engine as one segment, which the flow's does not, so only its parasitics show the slew at the far end.
-CLUSTER_SIGNOFF_TIMING := build/signoff-cluster-timing
+# Repairs on the routed database on the flow's own extraction, and the final database again from it.
 $(CLUSTER_BUILD)/6_2_eco.odb: flow/cluster/eco.tcl $(CLUSTER_BUILD)/6_1_final.odb $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_HOOKS)
-	if cmp -s $(CLUSTER_SIGNOFF_TIMING)/layout/final.def $(CLUSTER_BUILD)/6_1_final.def; then \
-	    spef="$(CLUSTER_SIGNOFF_TIMING)/parasitics/SS.spef $(CLUSTER_SIGNOFF_TIMING)/parasitics/FF.spef"; \
-	else \
-	    spef="$(CLUSTER_BUILD)/6_1_final.spef $(CLUSTER_BUILD)/6_1_final.spef"; \
-	fi; \
-	echo "parasitics of the repair: $$spef"; \
-	ECO_SPEF="$$spef" $(call cluster_layout,$<,$(@:.odb=.log))
+	ECO_SPEF="$(CLUSTER_BUILD)/6_1_final.spef $(CLUSTER_BUILD)/6_1_final.spef" $(call cluster_layout,$<,$(@:.odb=.log))
 $(CLUSTER_BUILD)/6_3_final.odb: flow/cluster/final.tcl $(CLUSTER_BUILD)/6_2_eco.odb $(CLUSTER_SDC) $(CLUSTER_FLOW)
 	FINAL_FROM=6_2_eco FINAL_STAGE=6_3_final $(call cluster_layout,$<,$(@:.odb=.log))
 
@@ -266,7 +257,8 @@ cluster-cts: $(CLUSTER_BUILD)/4_2_cts_repair.odb
 cluster-route: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/5_route.png
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 
-# sign-off's timing, slew and clock checks on the routed layout, for a repair round
+# sign-off's timing, slew and clock checks on the routed layout
+CLUSTER_SIGNOFF_TIMING := build/signoff-cluster-timing
 cluster-signoff-timing: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.gds
 	signoff run signoff/cluster.toml --only slack,electrical,clocks --out $(CLUSTER_SIGNOFF_TIMING) \
 	    -D engine_views=$(ENGINE_VIEWS)
@@ -457,7 +449,7 @@ FLAT_FAST_LIBS = $(ENGINE_FAST_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_2
 
 # A level's netlist and parasitics come from its sign-off run where that run holds the same layout, and otherwise
 # from the level's own final stage and views.
-signoff_current = $(shell test -f $(1)/parasitics/SS.spef && cmp -s $(1)/layout/final.def $(2) && echo yes)
+signoff_current = $(shell test -f $(1)/parasitics/SS.spef && python3 flow/common/same_def.py $(1)/layout/final.def $(2) && echo yes)
 ENGINE_FROM_SIGNOFF = $(call signoff_current,$(FLAT_ENGINE_SIGNOFF),$(ENGINE_BUILD)/6_1_final.def)
 CLUSTER_FROM_SIGNOFF = $(call signoff_current,$(FLAT_CLUSTER_SIGNOFF),$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).def)
 FLAT_ENGINE_NETLIST = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/layout/final.v,$(ENGINE_VIEW_DIR)/ksap_engine.v)
@@ -530,17 +522,18 @@ all: engine-views cluster-gds
 
 # Every level from a clean checkout to GDS, then the sign-off command on each level and the
 # project's own checks. Run it as make -k signoff, so that a failing level does not stop the rest.
+# SIGNOFF_FLAGS=--record adds the runs to the record.
 SIGNOFF_ENGINE_OUT := build/signoff-engine
 SIGNOFF_CLUSTER_OUT := build/signoff-cluster
 
 signoff: signoff-engine signoff-cluster signoff-checks
 
 signoff-engine: engine-views
-	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT)
+	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT) $(SIGNOFF_FLAGS)
 
 # the cluster's level check reads the engine's report, so the engine goes first
 signoff-cluster: cluster-gds | signoff-engine
-	signoff run signoff/cluster.toml --out $(SIGNOFF_CLUSTER_OUT)
+	signoff run signoff/cluster.toml --out $(SIGNOFF_CLUSTER_OUT) $(SIGNOFF_FLAGS)
 
 signoff-checks: | signoff-cluster
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio

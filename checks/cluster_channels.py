@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Channel widths between the engines of the cluster, and the cells that stand in the channels, from a DEF."""
+"""Channel widths between the engines of the cluster, and the cells that stand in the channels, from a DEF.
+
+Repeaters may stand anywhere in a channel. Taps and fillers may stand only inside the boxes of the named region, the
+rows of the repeater bands.
+"""
 
 import argparse
 import re
@@ -43,6 +47,20 @@ def read_components(def_file):
     return components
 
 
+def read_region(def_file, name, scale):
+    text = open(def_file).read()
+    section = re.search(r"^REGIONS\s+\d+\s*;(.*?)^END REGIONS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{def_file} has no REGIONS section")
+    entry = re.search(r"-\s+" + re.escape(name) + r"\s+(.*?);", section.group(1), re.S)
+    if not entry:
+        raise ValueError(f"{def_file} has no region {name}")
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry.group(1))]
+    if not points or len(points) % 2:
+        raise ValueError(f"region {name} has {len(points)} corners")
+    return [(a[0], a[1], b[0], b[1]) for a, b in zip(points[::2], points[1::2])]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -51,11 +69,15 @@ def main():
     parser.add_argument("--engines", type=int, default=8)
     parser.add_argument("--limit", type=float, required=True, help="widest channel in um")
     parser.add_argument("--repeaters", default=r"(BUF|INV|HB)\w*", help="masters that may stand in a channel")
+    parser.add_argument("--band-cells", default=r"(TAPCELL|FILLER)\w*", help="masters that may stand in the bands")
+    parser.add_argument("--bands", default="stream_bands", help="region whose boxes are the repeater bands")
     args = parser.parse_args()
 
     try:
         sizes = read_sizes(args.lef)
         components = read_components(args.def_file)
+        scale = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", open(args.def_file).read(), re.M).group(1))
+        bands = read_region(args.def_file, args.bands, scale)
     except (OSError, ValueError) as error:
         print(f"error {error}")
         return 2
@@ -98,20 +120,26 @@ def main():
             right, top = place[0] + cell_height, place[1] + cell_width
         for label, low, high, bottom, upper in channels:
             if place[0] < high and right > low and place[1] < upper and top > bottom:
-                inside[label].append((name, master))
+                in_band = any(place[0] >= x0 - 1e-6 and right <= x1 + 1e-6 and place[1] >= y0 - 1e-6 and top <= y1 + 1e-6
+                              for x0, y0, x1, y1 in bands)
+                inside[label].append((name, master, in_band))
 
     widest = 0.0
     repeaters = 0
+    band_cells = 0
     others = []
+    band_cell = re.compile(args.band_cells)
     for label, low, high, bottom, upper in channels:
         channel_width = high - low
         widest = max(widest, channel_width)
         print(f"channel_{label}_um {channel_width:.3f}")
         if channel_width > args.limit + 1e-6:
             misses.append(f"channel {label} is {channel_width:.3f} um")
-        for name, master in inside[label]:
+        for name, master, in_band in inside[label]:
             if repeater.fullmatch(master):
                 repeaters += 1
+            elif in_band and band_cell.fullmatch(master):
+                band_cells += 1
             else:
                 others.append(f"{name} ({master}) in {label}")
 
@@ -120,10 +148,12 @@ def main():
     print(f"channel_max_um {widest:.3f}")
     print(f"channel_limit_um {args.limit:.3f}")
     print(f"channel_repeaters {repeaters}")
+    print(f"channel_bands {len(bands)}")
+    print(f"channel_band_cells {band_cells}")
     print(f"channel_other_cells {len(others)}")
     for other in others[:20]:
         print(f"other_cell {other}")
-    misses += [f"{len(others)} cells other than repeaters in the channels"] if others else []
+    misses += [f"{len(others)} cells other than repeaters, or band cells outside the bands, in the channels"] if others else []
     for miss in misses:
         print(f"miss {miss}")
     print("result " + ("fail" if misses else "pass"))

@@ -410,14 +410,77 @@ central spine. With engines W by H, channels ``c`` and edge margin ``e``,
 the die is ``4W + 3c + 2e`` wide and half that high, and the spine is
 ``(4W + 3c + 2e) / 2 - 2H - 2e`` high. Channels between engines are at most
 12 um and hold only wires and repeaters. The spine holds the top logic, the
-load broadcast bus and the result chain. The stream pins are centred on the
-south edge and reach the spine through the lower row's middle channel and
-over the engines on M7. APB, interrupt and test pins are on the west edge.
+load broadcast bus and the result chain. The stream pins stand on the south
+edge under the lower row's three inner channels, and every stream wire
+climbs a channel to the spine. APB, interrupt and test pins are on the west
+edge.
 
 With W = 259.2 um, H = 239.76 um, channels of 11.664 um (under the 12 um
 limit) and edge margins of about 3.9 um,
 the die is 1079.6 by 539.7 um and the spine is 52.1 um high, which holds
 the top logic and both 256-bit buses.
+
+Stream channels
+~~~~~~~~~~~~~~~
+
+No cell can stand over an engine, so a wire that crosses one is a single
+unbuffered piece as long as the engine is high. Each stream wire therefore
+climbs one of the lower row's inner channels, where repeaters can stand. The
+516 stream ports are taken in the order ``ld_valid``, ``ld_data[0]`` to
+``ld_data[255]``, ``ld_ready``, ``res_ready``, ``res_valid`` and
+``res_data[0]`` to ``res_data[255]``, and split into three groups of 172,
+one a channel from west to east. A group's pins lie on M5 and M7 within
+6 um of its channel, two tracks apart, and clear of the supply straps.
+
+An unbuffered piece of length L on a wire with a neighbour on each side
+adds about 1.1 r c L\ :sup:`2` to the slew at its far end, because sign-off's
+extraction writes a straight piece as one resistor with half its
+capacitance at each end, and its timing counts the coupling as load. The
+platform gives r = 12.5 ohm/um on M7 and 19.3 ohm/um on M5. The extraction gave
+c = 0.28 fF/um on M7 between two neighbours at the least spacing (7.2 fF to
+ground and 59.8 fF of coupling over 240 um), and M5 is taken at the same
+value. With 0.1 ns left for the driver, the limit of 0.32 ns at SS is met up
+to L = (0.22 ns / (1.1 r c))\ :sup:`1/2`, which is 240 um on M7 and 190 um on
+M5. The earlier route, with 240 um pieces on M7 driven by BUFx2 cells, read
+0.487 ns at its worst pin, so the driver's share was larger than that
+allowance. The climbs are cut into pieces of about 80 um, and no piece of
+a climb may be longer than 120 um. Beyond the last band a stream net lies in
+the spine, where the repairs hold it to the slew limit.
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+Nets a channel                172 (``clk`` and ``rst_n`` join the middle one)
+Free tracks a channel         at least 227 on M5 and 162 on M7, after three
+                              or four M5 straps of 0.12 um and two M7 straps
+                              of 0.544 um
+Stream layers                 M5 to M7, M6 for the jogs
+Repeater bands                rows 80, 160 and 236 um above the die's south
+                              edge, 16 rows (4.32 um) each, over the channel's
+                              width inside the 1.08 um halos (9.5 um)
+Repeaters                     INVx4 (LVT), one a net in each band, placed in
+                              pin order, 11 a row
+Port cells                    INVx4 in the 11 rows of the bottom margin
+                              under the pin
+============================  ==============================================
+
+A climb has four inverters (the port cell and one in each band), so it
+keeps its polarity at about the delay of two buffers. The repeaters, the
+port cells and the nets between them are fixed after placement and left
+alone by every repair, and the bands are fenced, so that no other cell is
+legalized into them. Besides the repeaters, band rows hold only their end
+caps and fill. The rest of each channel has no rows. Band rows take their
+supply from their M1 and M2 rails, which join the M5 straps that the
+channel clips from the top's grid of alternating VDD and VSS straps every
+2.7 um (three or four a channel, both supplies in each). These join the M6
+pieces laid across the channel every 2.7 um, and through them the channel's
+two M7 straps, which reach the M8 and M9 mesh.
+
+The spine takes each bus at its channel's mouth. The load bits climb the
+west and middle channels and the result bits the middle and east ones, so
+the load registers stand above the two western mouths and the result
+FIFO's output registers above the two eastern ones. The broadcast and the
+result chain run along the spine between them.
 
 Clocks and resets
 -----------------

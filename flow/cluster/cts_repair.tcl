@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
+hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 set_dont_touch [get_cells $rtl_clock_gates]
 estimate_parasitics -placement
@@ -21,6 +23,10 @@ estimate_parasitics -placement
 # smallest cells, give that in a third of the cells that plain buffers take.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_design
+# limits of the nets that case analysis holds constant
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_input_buffers $port_buffer

@@ -12,7 +12,9 @@ check_placement -verbose
 
 # placed timing, ideal clocks
 source flow/cluster/queries.tcl
-puts "[keep_long_nets_high $long_net_ports $long_net_layers] nets of the streams and scan ports on $long_net_layers"
+puts "[keep_long_nets_high $long_net_ports $long_net_layers] nets of the scan ports on $long_net_layers"
+puts "[keep_long_nets_high $stream_ports $stream_net_layers] nets of the streams on $stream_net_layers"
+puts "[llength [lindex [hold_stream_climbs $stream_ports 1] 0]] cells of the stream climbs held and fixed"
 puts "[widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing] nets on $wide_rule"
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/3_4_detail_place_setup.rpt

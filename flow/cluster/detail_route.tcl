@@ -9,6 +9,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
+hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 
 # The guides are made again from the same settings, since the stage database keeps the placement and not the global

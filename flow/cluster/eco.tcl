@@ -12,6 +12,8 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
+hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only

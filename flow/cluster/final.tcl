@@ -41,6 +41,10 @@ report_checks -path_delay min -scenes fast -through [get_pins u_engine*/*] -grou
 report_checks -path_delay max -scenes slow -through [get_pins u_engine*/*] -group_path_count 10 -format end -digits 1 \
     >> $rpt.boundary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.limits
+unset_case_analysis [get_ports $case_ports]
+report_check_types -max_slew -max_capacitance -violators >> $rpt.limits
+set_case_analysis 0 [get_ports $case_ports]
+write_stream_pieces $rpt.streams $stream_ports -detailed_route $stream_span_max
 write_stage_report $name
 write_engine_balance $rpt\_balance.rpt $engine_master $engine_clock_pin [engine_corner_libs $engine_master] 0
 set report [open $rpt.rpt a]

@@ -7,6 +7,7 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/cluster/queries.tcl
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
 
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -12,6 +12,8 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
+hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only
@@ -29,6 +31,10 @@ report_wire_length -summary -global_route
 # timing on the global routes, repaired where it slipped
 estimate_parasitics -global_routing
 repair_design
+# limits of the nets that case analysis holds constant
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_input_buffers $port_buffer
@@ -46,6 +52,7 @@ report_checks -path_delay min -scenes fast -through [get_pins u_engine*/*] -grou
 report_checks -path_delay max -scenes slow -through [get_pins u_engine*/*] -group_path_count 10 -format end -digits 1 \
     >> $rpt.boundary
 write_stage_report 5_1_global_route
+write_stream_pieces $rpt.streams $stream_ports -global_route $stream_span_max
 write_engine_balance $rpt\_balance.rpt $engine_master $engine_clock_pin [engine_corner_libs $engine_master] 0
 report_design_area
 

@@ -8,10 +8,12 @@ set block [ord::get_db_block]
 lassign [lmap edge [spine_span $engine_master] { ord::dbu_to_microns $edge }] spine_bottom spine_top
 set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
 
-# Both streams are centred on the south edge and climb over the engines on M7 to the spine.
-set stream_low [expr {$centre - $stream_span / 2}]
-set stream_high [expr {$centre + $stream_span / 2}]
-set_io_pin_constraint -pin_names [get_ports $stream_ports] -region bottom:$stream_low-$stream_high
+# Each stream group stands under its channel and climbs it to the spine.
+dict for {channel ports} [stream_groups $stream_ports $stream_channels] {
+    lassign [lmap edge [channel_span $engine_master $channel] { ord::dbu_to_microns $edge }] left right
+    set_io_pin_constraint -pin_names [get_ports $ports] \
+        -region bottom:[expr {$left - $stream_pin_reach}]-[expr {$right + $stream_pin_reach}]
+}
 
 # clk and rst_n enter under the middle channel, which leads straight to the spine's centre
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:[expr {$centre - 4}]-[expr {$centre + 4}]
@@ -23,7 +25,7 @@ set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$spine_bot
 # Pins on those layers keep clear of them, since the router can move neither and left shorts at every crossing.
 set excluded {}
 foreach {layer width pitch} [concat $spine_straps $mesh_straps] {
-    if {$layer ni [list $pin_hor_layer $pin_ver_layer]} continue
+    if {$layer ni [list $pin_hor_layer {*}$pin_ver_layers]} continue
     set side [expr {$layer eq $pin_hor_layer ? "left" : "bottom"}]
     set reach [expr {$layer eq $pin_hor_layer ? [ord::dbu_to_microns [[$block getDieArea] yMax]] : 2 * $centre}]
     for {set middle [expr {$pitch / 4}]} {$middle < $reach} {set middle [expr {$middle + $pitch / 2}]} {
@@ -33,6 +35,6 @@ foreach {layer width pitch} [concat $spine_straps $mesh_straps] {
     }
 }
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_tracks -min_distance_in_tracks {*}$excluded
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layers -min_distance $pin_min_tracks -min_distance_in_tracks {*}$excluded
 
 save_stage 2_2_pins

@@ -15,6 +15,54 @@ proc spine_span {engine_master} {
     list $bottom $top
 }
 
+# The lower row's channel after upright engine number index, from west to east, as its left and right edge in
+# database units.
+proc channel_span {engine_master index} {
+    set edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $engine_master && [$inst getOrient] eq "R0"} {
+            lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set edges [lsort -integer -index 0 $edges]
+    if {$index < 0 || $index + 1 >= [llength $edges]} {
+        error "no channel $index between [llength $edges] upright engines"
+    }
+    list [lindex $edges $index 1] [lindex $edges [expr {$index + 1}] 0]
+}
+
+# The repeater bands of the lower row's inner channels, each as its channel and its box in database units, whole rows
+# high and the channel wide, from settings.tcl.
+proc repeater_bands {} {
+    set row_height [ord::microns_to_dbu 0.27]
+    set bands {}
+    foreach channel $::stream_channels {
+        lassign [channel_span $::engine_master $channel] left right
+        foreach height $::stream_band_heights {
+            set middle [ord::microns_to_dbu $height]
+            set low [expr {$row_height * round(($middle - $::stream_band_rows * $row_height / 2.0) / $row_height)}]
+            lappend bands [list $channel $left $low $right [expr {$low + $::stream_band_rows * $row_height}]]
+        }
+    }
+    return $bands
+}
+
+# The stream ports in bus order, split into one group for each channel.
+proc stream_groups {patterns channels} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+    }
+    set size [expr {([llength $names] + [llength $channels] - 1) / [llength $channels]}]
+    set groups {}
+    set first 0
+    foreach channel $channels {
+        dict set groups $channel [lrange $names $first [expr {$first + $size - 1}]]
+        incr first $size
+    }
+    return $groups
+}
+
 # The nets from a port through its chain of buffers and inverters, up to the first other cell or block pin.
 proc port_chain_nets {port_name} {
     set block [ord::get_db_block]
@@ -48,6 +96,110 @@ proc keep_long_nets_high {ports layers} {
     }
     set_net_routing -layers $layers [get_nets $names]
     return [llength $names]
+}
+
+# The port cell and climb repeaters of each stream port, and the nets between them, which no repair may change. A
+# session's dont-touch marks are not kept in the database, so every stage marks them again. Once legalized, the cells
+# are fixed where they stand.
+proc hold_stream_climbs {ports {fix 0}} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    foreach port [get_ports $ports] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        lappend nets [$net getName]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set inst [[lindex [$net getITerms] 0] getInst]
+            lappend cells [$inst getName]
+            while 1 {
+                set net [[$inst findITerm Y] getNet]
+                set loads [$net getITerms]
+                if {[llength $loads] != 2} break
+                set next [lsearch -inline -not -exact [lmap iterm $loads { $iterm getInst }] $inst]
+                if {![string match *_climb* [$next getName]]} break
+                lappend nets [$net getName]
+                lappend cells [$next getName]
+                set inst $next
+            }
+        } else {
+            set inst [[$net getFirstOutput] getInst]
+            lappend cells [$inst getName]
+            while 1 {
+                set net [[$inst findITerm A] getNet]
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+                set next [$driver getInst]
+                if {![string match *_climb* [$next getName]]} break
+                lappend nets [$net getName]
+                lappend cells [$next getName]
+                set inst $next
+            }
+        }
+    }
+    set_dont_touch [get_cells $cells]
+    set_dont_touch [get_nets $nets]
+    if {$fix} {
+        foreach name $cells { [$block findInst $name] setPlacementStatus FIRM }
+    }
+    list $cells $nets
+}
+
+# Each net of the streams' port chains with its routed length and the worst slew at its loads, the longest and the
+# slowest first. Fails where a piece of a climb is longer than the span that the channels are cut for. The pieces
+# beyond the climbs lie in the spine, where the repairs hold them to the slew limit.
+proc write_stream_pieces {file_name ports kind span_max} {
+    set climb_nets [lindex [hold_stream_climbs $ports] 1]
+    set names {}
+    foreach port [get_ports $ports] {
+        foreach net [port_chain_nets [get_full_name $port]] { lappend names [$net getName] }
+    }
+    set lengths_file [file rootname $file_name].lengths
+    report_wire_length -net [get_nets $names] $kind -file $lengths_file
+    set lengths {}
+    set text [read [set file [open $lengths_file]]]
+    close $file
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+: (\S+) ([0-9.]+) [0-9]+} $line -> name length]} { dict set lengths $name $length }
+    }
+    set rows {}
+    foreach name $names {
+        if {![dict exists $lengths $name]} { error "no routed length for stream net $name" }
+        set slew 0.0
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        foreach port [get_ports -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+            set slew [expr {max($slew, [get_property $port slew_max])}]
+        }
+        lappend rows [list $name [dict get $lengths $name] $slew]
+    }
+    set by_length [lsort -real -decreasing -index 1 $rows]
+    set by_slew [lsort -real -decreasing -index 2 $rows]
+    set held {}
+    foreach name $climb_nets { dict set held $name 1 }
+    set climbs [lmap row $by_length { expr {[dict exists $held [lindex $row 0]] ? $row : [continue]} }]
+    if {[llength $climbs] != [llength $climb_nets]} {
+        error "[llength $climbs] of [llength $climb_nets] climb nets have a routed length"
+    }
+    set over [llength [lmap row $climbs { expr {[lindex $row 1] > $span_max ? $row : [continue]} }]]
+    set report [open $file_name w]
+    puts $report "stream_nets [llength $rows]"
+    lassign [lindex $by_length 0] name length slew
+    puts $report [format "longest_piece_um %.1f %s slew_ps %.1f" $length $name $slew]
+    lassign [lindex $by_slew 0] name length slew
+    puts $report [format "worst_slew_ps %.1f %s length_um %.1f" $slew $name $length]
+    lassign [lindex $climbs 0] name length slew
+    puts $report [format "longest_climb_piece_um %.1f %s slew_ps %.1f" $length $name $slew]
+    puts $report "climb_pieces [llength $climbs]"
+    puts $report "climb_pieces_over_${span_max}_um $over"
+    foreach row [lrange $by_length 0 19] {
+        puts $report [format "%-40s %8.1f um %8.1f ps" {*}$row]
+    }
+    close $report
+    if {$over} {
+        error "$over climb pieces are longer than $span_max um, the longest [lindex $climbs 0 0] at [lindex $climbs 0 1] um"
+    }
 }
 
 # Gives the nets of the ports' chains a wider rule. A rule read with the database is not seen by the estimates, so each

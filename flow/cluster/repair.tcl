@@ -7,6 +7,7 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/cluster/queries.tcl
 keep_long_nets_high $long_net_ports $long_net_layers
+keep_long_nets_high $stream_ports $stream_net_layers
 estimate_parasitics -placement
 
 # Global placement buffered the scan ports' long nets before they had their layers and rule, too densely for them
@@ -33,6 +34,9 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+source flow/cluster/stream_repeaters.tcl
+keep_long_nets_high $stream_ports $stream_net_layers
 
 # scan_en reaches every flop and clock gate, so its net is buffered as a tree although it is constant in each mode.
 repair_design -case_ports

@@ -12,21 +12,35 @@ set grid_y 0.27
 set engine_halo 1.08
 
 # pins
-set stream_ports {ld_valid ld_ready ld_data* res_valid res_ready res_data*}
+# Each stream bus climbs one of the lower row's three inner channels, so its pins stand under that channel, within a
+# reach on either side that the port buffers in the bottom margin close. The ports are split in this order into
+# groups of 172, from the west channel on.
+set stream_ports {ld_valid ld_data* ld_ready res_ready res_valid res_data*}
+set stream_channels {0 1 2}
+set stream_pin_reach 6.0
 set south_ports {clk rst_n}
 set west_ports {pclk presetn apb_* irq test_mode scan_en scan_in* scan_out*}
-set stream_span 240.0
-# Stream wires cross an engine in one M7 piece, and most of their load is coupling to the wire beside them, which
-# sign-off's extraction puts at the far end. Pins four tracks apart keep fewer wires side by side.
-set pin_min_tracks 4
+set pin_min_tracks 2
 set pin_hor_layer M6
-set pin_ver_layer M7
+set pin_ver_layers {M5 M7}
 set strap_clearance 0.3
 
 # taps
+# Rows in a channel are kept only in the repeater bands, and those in the side margins and the upper channels go.
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set row_min_width 20.0
+set row_min_width 8.0
+
+# stream repeaters
+# No unbuffered stream piece may be longer than stream_span_max. The lower engines are 239.76 um tall, so three bands of
+# repeaters in each channel, the last just under the spine, cut every climb into pieces of about 80 um.
+set stream_span_max 120.0
+set stream_band_heights {80.0 160.0 236.0}
+set stream_band_rows 16
+set stream_buffer BUFx4_ASAP7_75t_L
+set stream_repeater INVx4_ASAP7_75t_L
+set stream_margin_rows 11
+set stream_net_layers M5-M7
 
 # power grid
 set rail_width 0.018
@@ -52,7 +66,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
 set repair_effort high
 set long_net_layers M6-M7
-set long_net_ports {ld_valid ld_ready ld_data* res_valid res_ready res_data* scan_in* scan_out*}
+set long_net_ports {scan_in* scan_out*}
 set wide_net_ports {scan_in* scan_out*}
 set wide_rule scan_wide
 set wide_rule_width {M6:M7 *2}
@@ -65,8 +79,16 @@ set clock_max_slew 60
 set rtl_clock_gates {u_*.u_cell}
 set engine_clock_pin clk
 set balance_limit 80
-set hold_margin 3
+# The constraints place each port delay at the arrival of the register nearest the clock's mean. Flat timing picks
+# that register among the engines' registers too, and on this layout its arrival at FF came 23 ps before that of the
+# top's register that sign-off picks, so port paths read their hold 23 ps worse there. Sign-off's notes give 4 to 6 ps
+# more for paths that cross into a block. The top's repair keeps 30 ps in hand to cover both.
+set hold_margin 30
 set hold_cells {*/HB*xp67_ASAP7_75t_L}
+
+# Case analysis holds the nets behind the test ports constant, so repairs leave their slew alone, but sign-off holds
+# them to the limits in both modes. Their limits are repaired with the case analysis lifted.
+set case_ports {scan_en test_mode}
 
 # routing
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}

@@ -61,3 +61,42 @@ S5     Valid-gated result-chain registers keep old data, so   medium    Every ch
        unload.                                                          valid, before the OR. Engine result data is
                                                                         zero while its valid is low.
 =====  =====================================================  ========  ===============================================  ===============================
+
+Stream channels
+---------------
+
+The floorplan change that carries the stream wires through the lower row's
+channels (the specification, Stream channels) was read against the
+requirements, the plan and the routed layout by a reviewer who had no part
+in it. Each case was shown on the layout of the change or on its reports.
+
+=====  =====================================================  ========  ===============================================  ===============================
+Case   Failing case                                           Severity  Fix                                              Covered by
+=====  =====================================================  ========  ===============================================  ===============================
+C1     The channel check failed on the routed layout: it      medium    Taps and fill may stand in a channel only        channel check on run
+       found 8,028 cells other than repeaters in the                    inside the boxes of the band fence. The check    cluster-channels, and seen
+       channels, the end caps and fill of the band rows.                reads them from the DEF.                         failing on a band shrunk by
+                                                                                                                         2 um
+C2     The longest piece had two limits (100 um in the        low       One limit of 120 um. The stream report fails     global-route and final stream
+       settings, 120 um in the specification) and nothing               above it at global route and on the routed       reports of run
+       failed above either. A held net from a port cell ran             database.                                        cluster-channels (longest
+       107.9 um with two 10 um jogs.                                                                                     106.4 um routed)
+C3     The repeater stage's own check compared counts only,   low       Each insertion's new net is recorded, and the    repair stage of run
+       and its list for an input named the free net behind              lists are compared as sets.                      cluster-channels
+       the last climb three times.
+C4     The strap and track figures held for the west channel  low       The specification gives the 2.7 um strap grid    the specification, Stream
+       alone: the middle one clips four M5 straps, which                and the worst channel's 227 M5 tracks.           channels
+       leaves 227 tracks, not 231.
+C5     The specification put the result FIFO at the spine's   low       Load bits climb the west and middle channels,    placement figures of run
+       middle, driving all three channels, but the west                 result bits the middle and east ones.            cluster-channels
+       channel carries no result bit.
+C6     Port cells were asked for rows up to 3.24 um, above    low       Eleven rows, 0 to 2.70 um.                       repair stage of run
+       the bottom margin's last row.                                                                                     cluster-channels
+C7     ``rst_n`` has stream neighbours one track away for     low       Open. The coupled glitch is estimated at under   not covered: neither the flow
+       30 um in the middle channel, and neither the flow nor            10% of VDD, and ``rst_n`` enters a two-stage     nor sign-off analyses noise
+       sign-off analyses crosstalk noise.                               synchronizer.
+C8     The comment on the top's hold margin counted block     low       The margin is stated for the top's own and       flat timing of run
+       paths that the top's repair cannot reach.                        boundary paths, from the reference gap found.    flat-channels
+C9     The stream pins are not in bus order along the edge,   low       Open. The positions are given by the hand-off    hand-off LEF
+       which a neighbour that abuts the cluster must follow.            LEF, and the grouping by the specification.
+=====  =====================================================  ========  ===============================================  ===============================

@@ -4,37 +4,57 @@ Flat timing across both levels
 ``make check-flat-timing`` links the cluster's netlist with the engine's
 netlist in each of the eight instances, reads each engine's SPEF by its
 instance path and the top's SPEF, and times the whole at one corner in
-each session, for both modes. Both netlists and all parasitics came from
-the two sign-off runs (``signoff-engine-pass`` and
-``signoff-cluster-open``), whose layouts are the current ones. Run
-``flat-freeze`` took four sessions, about a minute in all.
+each session, for both modes. Both netlists and all parasitics come from
+the levels' sign-off runs where those hold the current layouts. The four
+sessions take about a minute in all.
 
 ==========================================  ===========  ===========
 Figure                                      func         shift
 ==========================================  ===========  ===========
-Setup, worst, SS                            +0.038 ns    +0.170 ns
-Hold, worst, SS                             +0.018 ns    +0.018 ns
-Hold, worst, FF                             -0.0001 ns   -0.0001 ns
-Into the engines, setup SS / hold FF        +0.255 /     +9.005 /
-                                            +0.047 ns    +0.047 ns
-Out of the engines, setup SS / hold FF      +0.113 /     +8.863 /
-                                            +0.056 ns    +0.056 ns
-Scan pins, setup SS / hold FF               excepted /   +1.743 /
-                                            +0.013 ns    +0.013 ns
+Setup, worst, SS                            +0.0315 ns   +0.341 ns
+Hold, worst, SS                             +0.0232 ns   +0.0232 ns
+Hold, worst, FF                             +0.0086 ns   +0.0086 ns
+Into the engines, setup SS / hold FF        +0.217 /     +8.967 /
+                                            +0.081 ns    +0.081 ns
+Out of the engines, setup SS / hold FF      +0.084 /     +8.834 /
+                                            +0.079 ns    +0.079 ns
+Scan pins, setup SS / hold FF               excepted /   +1.659 /
+                                            +0.033 ns    +0.033 ns
 Drivers with a load and no parasitics       0            0
 ==========================================  ===========  ===========
 
-The core skew of ``clk`` over the registers of both levels is 62.6 ps at
-SS and 65.2 ps at FF (limit 100 ps). The SRAM clock pins arrive 594 to
-608 ps at SS, ahead of the registers (641 to 704 ps), as planned.
+These are the figures of run ``flat-channels``, on the engine of
+``signoff-engine-pass`` and the cluster with its streams in the channels
+(``runs/cluster-channels.rst``), with the cluster's netlist and SPEF from
+its sign-off timing run on that layout. The core skew of ``clk`` over the
+registers of both levels is 71.0 ps at SS and 82.7 ps at FF (limit
+100 ps).
 
-The hold miss is at ``apb_rdata[7]``, an output of the top that no engine
-touches. The constraints set its port delay at the clock arrival of a
-reference register that they pick as the one nearest the mean. That
-arrival reads 389.2 ps in the flat session and 381.7 ps in sign-off's
-timing of the cluster, where the same path holds by +7.3 ps. The cause of
-the 7.5 ps between the two sessions was not found, and the miss stands in
-``signoff/pending``.
+Port delays and the reference register
+--------------------------------------
+
+The constraints place every port delay at the clock arrival of one
+register, the one whose arrival lies nearest the clock's mean over all
+registers of the session. Sign-off times the cluster with the engines as
+blocks, so it picks among the top's own registers. The flat session sees
+the engines' registers as well and picks among all of them. The two picks
+differ, and so does their arrival. On the layout with the streams in the
+channels and a hold margin of 15 ps, the flat session picked
+``u_engine2/u_read_registers.neighbour_q[29]``, whose early arrival at FF
+was 424.1 ps, where sign-off picked ``u_result_fifo.g_store[1].data[109]``
+at 447.0 ps. Every input port's data therefore left 23 ps earlier in the
+flat session, and two stream inputs missed hold by 1.1 ps and 0.9 ps
+(``ld_data[8]`` and ``ld_data[232]`` into ``u_stream_in``), which sign-off
+passed by more than 14.5 ps. The earlier miss of 0.1 ps on
+``apb_rdata[7]``, in run ``flat-freeze``, had the same cause for ``pclk``,
+whose reference arrival read 7.5 ps apart.
+
+The top's hold repair now keeps 30 ps in hand, which covers the 23 ps and
+the 4 to 6 ps that sign-off's notes give between a block alone and flat.
+With it every hold check passes in both modes at FF, the worst by +8.6 ps,
+and the pending row was removed. The margin holds for this clock tree: a
+tree whose engine registers lie further from the top's would widen the
+gap, and the figure above is the one to check.
 
 The earlier run ``flat-first`` missed setup by 0.177 ns in functional
 mode on the engines' first scan flops, because the cluster's exceptions

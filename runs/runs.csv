@@ -40,3 +40,7 @@ signoff-cluster-open,cf780c2,cluster,sign-off,0.057,,0.0073,,0,582675,"whole run
 clone-rebuild,c5562fe,both,layout,,,,,,,"make cluster-gds in a fresh clone with an empty HOME: both levels to GDS in 8 min 53 s; synthesized netlists, final DEFs, engine LEF and Liberty byte-identical to the signed-off build; GDS identical as layouts, differing only in header dates"
 cluster-try-buffers,d9d8c84,cluster,sign-off checks,0.072,0.000,0.0095,,0,,"slack and electrical on a trial with each stream port buffer under its pin: slew 72 pins over, worst 0.495 ns; not taken into the flow"
 ci-clone-freeze,1a62ee4,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: passes in 14 min 25 s; mutants pass at both levels; placed engine EQUIVALENT to the RTL; early sign-off PARTIAL with no failure at both levels"
+cluster-channels-v1,82be8b2,cluster,sign-off checks,0.039,,0.0156,,0,,"slack, electrical and clocks on the first layout with the streams in the channels: slew 3 pins over (worst 0.351 ns on a net behind test_mode under case analysis), no stream pin over"
+cluster-channels,82be8b2,cluster,sign-off checks,0.0146,,0.0284,1,0,582673,"slack, electrical and clocks PASS; no slew pin over; longest climb piece 109.0 um routed; 37,493 top cells; port skew 19.6 ps; 16 min"
+flat-channels,82be8b2,both,flat timing,0.0315,,0.0086,,,,"both levels, one session per mode and corner, engine of signoff-engine-pass and cluster of cluster-channels; hold passes at FF in both modes; boundary hold +0.079 ns; skew 82.7 ps FF, 71.0 ps SS"
+channels-channels,82be8b2,cluster,floorplan check,,,,,,,"channels 11.664 um (limit 12); 1,548 repeaters and 8,028 taps and fillers, all in the nine bands; seen failing on a band shrunk by 2 um"

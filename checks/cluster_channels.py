@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Channel widths between the engines of the cluster, and the cells that stand in the channels, from a DEF.
 
-Repeaters may stand anywhere in a channel. Taps and fillers may stand only inside the boxes of the named region, the
+Repeaters may stand anywhere in a channel. Taps and fillers may stand only on the rows that lie within a channel, the
 rows of the repeater bands.
 """
 
@@ -47,18 +47,26 @@ def read_components(def_file):
     return components
 
 
-def read_region(def_file, name, scale):
-    text = open(def_file).read()
-    section = re.search(r"^REGIONS\s+\d+\s*;(.*?)^END REGIONS", text, re.M | re.S)
-    if not section:
-        raise ValueError(f"{def_file} has no REGIONS section")
-    entry = re.search(r"-\s+" + re.escape(name) + r"\s+(.*?);", section.group(1), re.S)
-    if not entry:
-        raise ValueError(f"{def_file} has no region {name}")
-    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry.group(1))]
-    if not points or len(points) % 2:
-        raise ValueError(f"region {name} has {len(points)} corners")
-    return [(a[0], a[1], b[0], b[1]) for a, b in zip(points[::2], points[1::2])]
+def read_site_heights(lef_files):
+    heights = {}
+    for path in lef_files:
+        for name, height in re.findall(r"^SITE\s+(\S+).*?^\s*SIZE\s+[\d.]+\s+BY\s+([\d.]+)\s*;", open(path).read(), re.M | re.S):
+            heights[name] = float(height)
+    return heights
+
+
+def read_rows(def_file, scale, heights):
+    rows = []
+    for name, site, x, y, count, step in re.findall(
+            r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;",
+            open(def_file).read(), re.M):
+        if site not in heights:
+            raise ValueError(f"row {name} stands on site {site}, which no LEF file gives")
+        left, bottom = int(x) / scale, int(y) / scale
+        rows.append((left, bottom, left + int(count) * int(step) / scale, bottom + heights[site]))
+    if not rows:
+        raise ValueError(f"{def_file} has no ROW statement")
+    return rows
 
 
 def main():
@@ -69,15 +77,14 @@ def main():
     parser.add_argument("--engines", type=int, default=8)
     parser.add_argument("--limit", type=float, required=True, help="widest channel in um")
     parser.add_argument("--repeaters", default=r"(BUF|INV|HB)\w*", help="masters that may stand in a channel")
-    parser.add_argument("--band-cells", default=r"(TAPCELL|FILLER)\w*", help="masters that may stand in the bands")
-    parser.add_argument("--bands", default="stream_bands", help="region whose boxes are the repeater bands")
+    parser.add_argument("--band-cells", default=r"(TAPCELL|FILLER)\w*", help="masters that may stand on channel rows")
     args = parser.parse_args()
 
     try:
         sizes = read_sizes(args.lef)
         components = read_components(args.def_file)
         scale = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", open(args.def_file).read(), re.M).group(1))
-        bands = read_region(args.def_file, args.bands, scale)
+        rows_all = read_rows(args.def_file, scale, read_site_heights(args.lef))
     except (OSError, ValueError) as error:
         print(f"error {error}")
         return 2
@@ -104,6 +111,10 @@ def main():
             channels.append((f"{left}_{right}", left_x + width, right_x, bottom, bottom + height))
     if len(channels) != args.engines - len(rows):
         misses.append(f"{len(channels)} channels in {len(rows)} rows")
+
+    bands = [row for row in rows_all
+             if any(row[0] >= low - 1e-6 and row[2] <= high + 1e-6 and row[1] >= bottom - 1e-6 and row[3] <= upper + 1e-6
+                    for label, low, high, bottom, upper in channels)]
 
     repeater = re.compile(args.repeaters)
     inside = {channel[0]: [] for channel in channels}
@@ -148,12 +159,12 @@ def main():
     print(f"channel_max_um {widest:.3f}")
     print(f"channel_limit_um {args.limit:.3f}")
     print(f"channel_repeaters {repeaters}")
-    print(f"channel_bands {len(bands)}")
+    print(f"channel_rows {len(bands)}")
     print(f"channel_band_cells {band_cells}")
     print(f"channel_other_cells {len(others)}")
     for other in others[:20]:
         print(f"other_cell {other}")
-    misses += [f"{len(others)} cells other than repeaters, or band cells outside the bands, in the channels"] if others else []
+    misses += [f"{len(others)} cells other than repeaters, or band cells off the channel rows, in the channels"] if others else []
     for miss in misses:
         print(f"miss {miss}")
     print("result " + ("fail" if misses else "pass"))

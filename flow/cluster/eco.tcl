@@ -14,6 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 keep_long_nets_high $long_net_ports $long_net_layers
 keep_long_nets_high $stream_ports $stream_net_layers
 hold_stream_climbs $stream_ports
+fence_stream_bands $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only

@@ -12,6 +12,7 @@ check_supplies
 
 # The database and DEF are written before extraction, which drops the router's patches.
 set name $::env(FINAL_STAGE)
+drop_stream_fence
 save_stage $name
 write_verilog -remove_cells $physical_cells $build/$name.v
 

@@ -202,6 +202,30 @@ proc write_stream_pieces {file_name ports kind span_max} {
     }
 }
 
+# A fence over the repeater bands that holds the climb repeaters, so that legalization puts no other cell there. The
+# final stage takes it out of the database, since OpenROAD's placement check stops on it.
+proc fence_stream_bands {ports} {
+    set block [ord::get_db_block]
+    set fence [odb::dbRegion_create $block stream_bands]
+    $fence setRegionType EXCLUSIVE
+    foreach band [repeater_bands] {
+        lassign $band channel left low right high
+        odb::dbBox_create $fence $left $low $right $high
+    }
+    set group [odb::dbGroup_create $fence stream_bands]
+    foreach name [lindex [hold_stream_climbs $ports] 0] {
+        if {[string match *_climb* $name]} { $group addInst [$block findInst $name] }
+    }
+}
+
+proc drop_stream_fence {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup stream_bands]
+    if {$group ne "NULL"} { odb::dbGroup_destroy $group }
+    set fence [$block findRegion stream_bands]
+    if {$fence ne "NULL"} { odb::dbRegion_destroy $fence }
+}
+
 # Gives the nets of the ports' chains a wider rule. A rule read with the database is not seen by the estimates, so each
 # session makes its own copy under a new name and moves the nets onto it.
 proc widen_port_nets {ports rule width spacing} {

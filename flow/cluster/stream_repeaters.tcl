@@ -91,13 +91,4 @@ if {[lsort $cells] ne [lsort $held_cells] || [lsort $nets] ne [lsort $held_nets]
     error "the climbs found from the ports differ from the cells and nets that were put in"
 }
 
-set fence [odb::dbRegion_create $block stream_bands]
-$fence setRegionType EXCLUSIVE
-foreach band [repeater_bands] {
-    lassign $band channel left low right high
-    odb::dbBox_create $fence $left $low $right $high
-}
-set group [odb::dbGroup_create $fence stream_bands]
-foreach name $held_cells {
-    if {[string match *_climb* $name]} { $group addInst [$block findInst $name] }
-}
+fence_stream_bands $stream_ports

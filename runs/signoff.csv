@@ -7,20 +7,20 @@ cluster,bench_iteration_cycles,41308
 cluster,bench_lanes,1
 cluster,bench_solve_end_ns,58769
 cluster,bench_solve_start_ns,7134
-cluster,cell_area_um2,3855.61
+cluster,cell_area_um2,4500.88
 cluster,core_area_um2,582675
 cluster,die_area_um2,582675
 cluster,excepted_endpoints,464
 cluster,exceptions,18
-cluster,hold_slack_ns,0.007337
+cluster,hold_slack_ns,0.028354
 cluster,iteration_ratio,0.959848
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,715.569
-cluster,setup_slack_ns,0.057254
+cluster,power_mw,715.909
+cluster,setup_slack_ns,0.014562
 cluster,synth_cells,11635
 cluster,timed_endpoints,26459
-cluster,wire_length_um,871236
+cluster,wire_length_um,879941
 engine,bench_colour_end_ns,115519
 engine,bench_colour_start_ns,63884
 engine,bench_idle_end_ns,63833

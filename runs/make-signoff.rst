@@ -1,0 +1,44 @@
+Sign-off from a clean checkout
+==============================
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran once in a fresh clone of
+commit 75dbab2 with an empty build folder, in 111 min 28 s: both levels
+from the RTL to GDS, then the whole sign-off command on each (run
+``make-signoff-clean``). The engine ended ``SIGNOFF PASS``. The cluster
+ended ``SIGNOFF FAIL`` on one item, so make did not start the project's
+own checks, which wait for the cluster. The summaries the command printed
+are in ``runs/signoff-engine/summary.txt`` and
+``runs/signoff-cluster/summary.txt``.
+
+=====================================  =====================  =====================
+Figure                                 Engine                 Cluster
+=====================================  =====================  =====================
+Verdict                                PASS, 28 checks        FAIL, 28 checks pass,
+                                                              placement failed
+Setup slack, worst                     +0.0475 ns             +0.0146 ns
+Hold slack, worst                      +0.0086 ns             +0.0284 ns
+Port skew, worst corner                36.8 ps                19.6 ps
+Static IR drop, VDD / VSS              0.54% / 0.63%          1.43% / 1.47%
+Power, workload (estimate)             89.22 mW               715.9 mW
+Line / branch coverage                 99.48% / 99.32%        99.62% / 99.51%
+Mutants, all / control                 29 of 30 / 19 of 20    30 of 30 / 17 of 20
+=====================================  =====================  =====================
+
+The engine's recorded figures equal those of ``signoff-engine-pass``, and
+the cluster's timing figures equal those of run ``cluster-channels``, so
+the clean build gave the same layouts as the stage-by-stage runs.
+
+The cluster's placement item failed because the placement check gave no
+verdict::
+
+    ERROR placement    3 of 4 items passed, 566 s
+            error legal: check_placement gave no verdict
+    RESULT 1 vector::_M_range_check: __n (which is 299) >= this->size() (which is 261)
+
+OpenROAD's ``check_placement`` stops on the fence that the flow keeps over
+the repeater bands. On the same database with the fence's group and region
+taken out it returns no violation. The fence only keeps other cells out of
+the bands during the repairs, so the final stage now takes it out of the
+database after the last legalization, and the ECO stage puts it back for
+its own repairs. The channel check reads the bands from the channel rows
+instead of the fence. The fix changes no cell or wire.

@@ -46,3 +46,5 @@ flat-channels,82be8b2,both,flat timing,0.0315,,0.0086,,,,"both levels, one sessi
 channels-channels,82be8b2,cluster,floorplan check,,,,,,,"channels 11.664 um (limit 12); 1,548 repeaters and 8,028 taps and fillers, all in the nine bands; seen failing on a band shrunk by 2 um"
 eco-so-engine,828f11b,engine ECO,sign-off checks,0.0502,,0.0089,,0,,"rounding ECO on the signed-off engine: timing and frozen checks PASS (9 items, 9 min 22 s); 2,582 instances added and 62 removed, 5.92% of 44,649; patched netlist EQUIVALENT to the patched RTL; turnaround 26 cycles"
 cluster-eco-timing,1ce62b2,cluster ECO,sign-off checks,0.0146,,0.0284,,0,,"slack, electrical and clocks PASS on the frozen top with the ECO'd engine's views in all eight places (the top's DEF unchanged); 26 min at 4 jobs"
+make-signoff-clean,75dbab2,both,sign-off,0.0146,,0.0086,,0,,"make -k signoff SIGNOFF_FLAGS=--record in a fresh clone, 111 min 28 s: engine SIGNOFF PASS (28 checks); cluster SIGNOFF FAIL on placement alone (check_placement stopped on the band fence), 28 checks pass; own checks not started"
+so-placement,d354c31,cluster,sign-off checks,,,,,,,"placement item PASS on the layout with the band fence taken out of the final database"

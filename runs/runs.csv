@@ -48,3 +48,5 @@ eco-so-engine,828f11b,engine ECO,sign-off checks,0.0502,,0.0089,,0,,"rounding EC
 cluster-eco-timing,1ce62b2,cluster ECO,sign-off checks,0.0146,,0.0284,,0,,"slack, electrical and clocks PASS on the frozen top with the ECO'd engine's views in all eight places (the top's DEF unchanged); 26 min at 4 jobs"
 make-signoff-clean,75dbab2,both,sign-off,0.0146,,0.0086,,0,,"make -k signoff SIGNOFF_FLAGS=--record in a fresh clone, 111 min 28 s: engine SIGNOFF PASS (28 checks); cluster SIGNOFF FAIL on placement alone (check_placement stopped on the band fence), 28 checks pass; own checks not started"
 so-placement,d354c31,cluster,sign-off checks,,,,,,,"placement item PASS on the layout with the band fence taken out of the final database"
+checks-channels,a00f71a,both,own checks,,,,,,,"on the final layouts with the streams in the channels: turnaround 26 cycles; four-state reset 0 unknown of 349 controls (RTL) and 43 (engine netlist); scan shift through 18 cluster and 2 engine chains, 0 errors"
+idle-channels,a00f71a,cluster,idle ratio,,,,,,,"7.6% (estimate, limit 15%), one colour 54.5%; flow netlist and SPEF of the top, sign-off's of the engine; 3 min 29 s with the checks above"

@@ -42,3 +42,21 @@ the bands during the repairs, so the final stage now takes it out of the
 database after the last legalization, and the ECO stage puts it back for
 its own repairs. The channel check reads the bands from the channel rows
 instead of the fence. The fix changes no cell or wire.
+
+Cluster run after the fence fix
+-------------------------------
+
+The whole cluster run on the database without the fence (run
+``signoff-cluster-fence``, commit d354c31, 64 min, ``--record``) passed 28
+checks, placement among them, with the same timing figures, and failed
+``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ksap_engine: no run of its own has judged this GDS
+
+The engine report it read was that of the clean-checkout run, which judged
+the engine GDS written in that clone, while this run merged the engine GDS
+of the working build. The two GDS files hold the same layout but are not
+the same file. The engine's own whole run must be repeated on the working
+build, or the cluster run made in the clean clone, before the cluster can
+end ``SIGNOFF PASS``. Neither was run in this session.

@@ -50,3 +50,4 @@ make-signoff-clean,75dbab2,both,sign-off,0.0146,,0.0086,,0,,"make -k signoff SIG
 so-placement,d354c31,cluster,sign-off checks,,,,,,,"placement item PASS on the layout with the band fence taken out of the final database"
 checks-channels,a00f71a,both,own checks,,,,,,,"on the final layouts with the streams in the channels: turnaround 26 cycles; four-state reset 0 unknown of 349 controls (RTL) and 43 (engine netlist); scan shift through 18 cluster and 2 engine chains, 0 errors"
 idle-channels,a00f71a,cluster,idle ratio,,,,,,,"7.6% (estimate, limit 15%), one colour 54.5%; flow netlist and SPEF of the top, sign-off's of the engine; 3 min 29 s with the checks above"
+signoff-cluster-fence,d354c31,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run with --record on the database without the band fence: 28 checks pass (placement, timing, slew, IR 1.43%/1.47%, LVS, DRC); levels failed because the engine report judged the clean clone's engine GDS, not the working build's; 64 min"

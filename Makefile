@@ -520,13 +520,16 @@ $(IDLE_BUILD)/power.log: $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window
 
 all: engine-views cluster-gds
 
-# Every level from a clean checkout to GDS, then the sign-off command on each level and the
-# project's own checks. Run it as make -k signoff, so that a failing level does not stop the rest.
-# SIGNOFF_FLAGS=--record adds the runs to the record.
+# Every level from a clean checkout to GDS, the rounding ECO's levels included (eco/eco.mk), then
+# the sign-off command on each level and the project's own checks. Run it as make -k signoff, so
+# that a failing level does not stop the rest. SIGNOFF_FLAGS=--record adds the runs to the record.
 SIGNOFF_ENGINE_OUT := build/signoff-engine
 SIGNOFF_CLUSTER_OUT := build/signoff-cluster
 
-signoff: signoff-engine signoff-cluster signoff-checks
+# all layouts first, so that a build that fails stops the run before any sign-off starts
+layouts: all
+
+signoff: layouts signoff-engine signoff-cluster signoff-checks
 
 signoff-engine: engine-views
 	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT) $(SIGNOFF_FLAGS)
@@ -538,7 +541,7 @@ signoff-cluster: cluster-gds | signoff-engine
 signoff-checks: | signoff-cluster
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
 
-.PHONY: all signoff signoff-engine signoff-cluster signoff-checks
+.PHONY: all layouts signoff signoff-engine signoff-cluster signoff-checks
 
 # reference model self-test
 MODEL_BUILD := build/model-test

@@ -192,10 +192,14 @@ SIGNOFF_CLUSTER_ECO_OUT := build/signoff-cluster-eco
 ECO_TIMING_OUT := build/eco-so-engine
 
 signoff-engine-eco: eco-views eco-gds
-	signoff run signoff/engine_eco.toml --out $(SIGNOFF_ENGINE_ECO_OUT)
+	signoff run signoff/engine_eco.toml --out $(SIGNOFF_ENGINE_ECO_OUT) $(SIGNOFF_FLAGS)
 
 signoff-cluster-eco: eco-cluster | signoff-engine-eco
-	signoff run signoff/cluster_eco.toml --out $(SIGNOFF_CLUSTER_ECO_OUT)
+	signoff run signoff/cluster_eco.toml --out $(SIGNOFF_CLUSTER_ECO_OUT) $(SIGNOFF_FLAGS)
+
+# make signoff builds the ECO levels with the others, and signs them off after the frozen levels
+layouts: eco-views eco-gds eco-cluster
+signoff: signoff-engine-eco signoff-cluster-eco
 
 # sign-off's timing, limits and frozen checks on the ECO'd engine, for a repair round
 eco-signoff-timing: eco-views eco-gds

@@ -439,6 +439,9 @@ IDLE_BUILD := build/idle
 FLAT_CLUSTER_STAGE ?= $(CLUSTER_FINAL)
 FLAT_CLUSTER_SIGNOFF ?= build/signoff-cluster
 FLAT_ENGINE_SIGNOFF ?= build/signoff-engine
+# the engine's build and views whose layout the flat run reads (the ECO's, from eco/eco.mk)
+FLAT_ENGINE_BUILD ?= $(ENGINE_BUILD)
+FLAT_ENGINE_VIEWS ?= $(ENGINE_VIEW_DIR)
 SKEW_LIMIT_PS := 100
 IDLE_LIMIT_PCT := 15
 # below this share of flops with simulated activity, the power rests mostly on propagation and is not judged
@@ -450,11 +453,11 @@ FLAT_FAST_LIBS = $(ENGINE_FAST_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_2
 # A level's netlist and parasitics come from its sign-off run where that run holds the same layout, and otherwise
 # from the level's own final stage and views.
 signoff_current = $(shell test -f $(1)/parasitics/SS.spef && python3 flow/common/same_def.py $(1)/layout/final.def $(2) && echo yes)
-ENGINE_FROM_SIGNOFF = $(call signoff_current,$(FLAT_ENGINE_SIGNOFF),$(ENGINE_BUILD)/6_1_final.def)
+ENGINE_FROM_SIGNOFF = $(call signoff_current,$(FLAT_ENGINE_SIGNOFF),$(FLAT_ENGINE_BUILD)/6_1_final.def)
 CLUSTER_FROM_SIGNOFF = $(call signoff_current,$(FLAT_CLUSTER_SIGNOFF),$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).def)
-FLAT_ENGINE_NETLIST = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/layout/final.v,$(ENGINE_VIEW_DIR)/ksap_engine.v)
+FLAT_ENGINE_NETLIST = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/layout/final.v,$(FLAT_ENGINE_VIEWS)/ksap_engine.v)
 FLAT_CLUSTER_NETLIST = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/layout/final.v,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).v)
-engine_spef = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/parasitics/$(2).spef,$(ENGINE_VIEW_DIR)/ksap_engine_$(1).spef)
+engine_spef = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/parasitics/$(2).spef,$(FLAT_ENGINE_VIEWS)/ksap_engine_$(1).spef)
 cluster_spef = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/parasitics/$(2).spef,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).spef)
 
 flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
@@ -489,10 +492,12 @@ check-idle-ratio: $(IDLE_BUILD)/power.log checks/idle_ratio.py
 	python3 checks/idle_ratio.py --limit $(IDLE_LIMIT_PCT) --least-registers $(IDLE_LEAST_REGISTERS_PCT) --log $< --reports $(IDLE_BUILD) \
 	    --mapping $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window)_netlist.txt) | tee $(IDLE_BUILD)/idle.txt
 
-$(IDLE_BUILD)/workload.log: $(DESIGN_RTL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
-    tb/ksap_bench_pkg.sv tb/ksap_tb.sv FORCE | $(IDLE_BUILD)
-	$(call file_list,$(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
-	    tb/ksap_bench_pkg.sv tb/ksap_tb.sv,$(IDLE_BUILD)/workload.f)
+# the sources of the workload run (the ECO's patched copies, from eco/eco.mk)
+IDLE_BENCH_FILES ?= $(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
+    tb/ksap_bench_pkg.sv tb/ksap_tb.sv
+
+$(IDLE_BUILD)/workload.log: $(IDLE_BENCH_FILES) FORCE | $(IDLE_BUILD)
+	$(call file_list,$(IDLE_BENCH_FILES),$(IDLE_BUILD)/workload.f)
 	$(call simulate,$(IDLE_BUILD)/workload.f,ksap_tb,$@,+test=workload)
 
 # The same run again for each window, stopped at the window's end.

@@ -201,6 +201,26 @@ signoff-cluster-eco: eco-cluster | signoff-engine-eco
 layouts: eco-views eco-gds eco-cluster
 signoff: signoff-engine-eco signoff-cluster-eco
 
+# Flat timing and core skew across the ECO'd levels, each by its sign-off run's netlist and
+# parasitics, and the idle ratio of the ECO'd cluster from the patched sources' workload run.
+ECO_FLAT_BUILD := build/flat-eco
+ECO_IDLE_BUILD := build/idle-eco
+
+eco-checks: | signoff-cluster-eco
+	$(MAKE) -k check-flat-timing check-idle-ratio FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) \
+	    FLAT_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_ECO_OUT) FLAT_CLUSTER_SIGNOFF=$(SIGNOFF_CLUSTER_ECO_OUT) \
+	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)"
+
+# the same, on whatever sign-off runs the variables name, without starting them
+eco-checks-only:
+	$(MAKE) -k check-flat-timing check-idle-ratio FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) \
+	    FLAT_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_ECO_OUT) FLAT_CLUSTER_SIGNOFF=$(SIGNOFF_CLUSTER_ECO_OUT) \
+	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)"
+
+signoff: eco-checks
+
+.PHONY: eco-checks eco-checks-only
+
 # sign-off's timing, limits and frozen checks on the ECO'd engine, for a repair round
 eco-signoff-timing: eco-views eco-gds
 	signoff run signoff/engine_eco.toml --only timing,frozen --out $(ECO_TIMING_OUT) -j 4

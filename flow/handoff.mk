@@ -1,6 +1,8 @@
 # hand-off views of the engine and the cluster
+# The release hands off the ECO'd engine (eco/eco.mk), and the cluster's top as signed off, whose
+# engines the ECO'd views replace.
 HANDOFF_DIR ?= build/handoff
-ENGINE_HANDOFF_DB ?= $(ENGINE_BUILD)/6_1_final.odb
+ENGINE_HANDOFF_DB ?= build/engine-eco/6_1_final.odb
 CLUSTER_HANDOFF_DB ?= $(CLUSTER_BUILD)/$(CLUSTER_FINAL).odb
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -14,14 +16,14 @@ handoff: $(call handoff_files,ksap_engine) $(call handoff_files,ksap_cluster)
 $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_WORK)/engine $(HANDOFF_WORK)/cluster:
 	mkdir -p $@
 
-# Synthesis and layout are not started from here, and the databases are taken as they stand. Each is linked into the
-# work folder, and the link takes the database's time, so that views are written again only from a newer database. The
-# engine's view scripts read the stage 6_1_final of their build folder, so its database is linked under that name.
-$(HANDOFF_WORK)/engine/6_1_final.odb: FORCE | $(HANDOFF_WORK)/engine
+# Each database is built by its own rules where it is missing or out of date, and linked into the work folder; the
+# link takes the database's time, so that views are written again only from a newer database. The engine's view
+# scripts read the stage 6_1_final of their build folder, so its database is linked under that name.
+$(HANDOFF_WORK)/engine/6_1_final.odb: $(ENGINE_HANDOFF_DB) FORCE | $(HANDOFF_WORK)/engine
 	@test -f $(ENGINE_HANDOFF_DB) -a -f $(ENGINE_HANDOFF_DB:.odb=.def) || { echo "no $(ENGINE_HANDOFF_DB) with its DEF"; exit 1; }
 	ln -sfn $(abspath $(ENGINE_HANDOFF_DB)) $@
 
-$(HANDOFF_WORK)/cluster/final.odb: FORCE | $(HANDOFF_WORK)/cluster
+$(HANDOFF_WORK)/cluster/final.odb: $(CLUSTER_HANDOFF_DB) FORCE | $(HANDOFF_WORK)/cluster
 	@test -f $(CLUSTER_HANDOFF_DB) -a -f $(CLUSTER_HANDOFF_DB:.odb=.def) || { echo "no $(CLUSTER_HANDOFF_DB) with its DEF"; exit 1; }
 	ln -sfn $(abspath $(CLUSTER_HANDOFF_DB)) $@
 

@@ -202,20 +202,22 @@ layouts: eco-views eco-gds eco-cluster
 signoff: signoff-engine-eco signoff-cluster-eco
 
 # Flat timing and core skew across the ECO'd levels, each by its sign-off run's netlist and
-# parasitics, and the idle ratio of the ECO'd cluster from the patched sources' workload run.
+# parasitics, the idle ratio of the ECO'd cluster from the patched sources' workload run, and the
+# turnaround on the patched RTL.
 ECO_FLAT_BUILD := build/flat-eco
 ECO_IDLE_BUILD := build/idle-eco
-
-eco-checks: | signoff-cluster-eco
-	$(MAKE) -k check-flat-timing check-idle-ratio FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) \
+ECO_CHECK_BUILD := build/checks-eco
+eco_check_settings = FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) CHECK_BUILD=$(ECO_CHECK_BUILD) \
 	    FLAT_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_ECO_OUT) FLAT_CLUSTER_SIGNOFF=$(SIGNOFF_CLUSTER_ECO_OUT) \
-	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)"
+	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)" \
+	    DESIGN_RTL="$(ECO_DESIGN_RTL)"
+
+eco-checks: | signoff-cluster-eco eco-source $(SRAM_MODELS)
+	$(MAKE) -k check-turnaround check-flat-timing check-idle-ratio $(eco_check_settings)
 
 # the same, on whatever sign-off runs the variables name, without starting them
-eco-checks-only:
-	$(MAKE) -k check-flat-timing check-idle-ratio FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) \
-	    FLAT_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_ECO_OUT) FLAT_CLUSTER_SIGNOFF=$(SIGNOFF_CLUSTER_ECO_OUT) \
-	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)"
+eco-checks-only: | eco-source $(SRAM_MODELS)
+	$(MAKE) -k check-turnaround check-flat-timing check-idle-ratio $(eco_check_settings)
 
 signoff: eco-checks
 

@@ -364,6 +364,14 @@ check-scan-shift-cluster: $(CHECK_BUILD)/scan_shift_cluster.log checks/scan_shif
 	python3 checks/scan_shift.py --level cluster --log $< --engine-report $(ENGINE_BUILD)/3_2_scan_stitch.rpt \
 	    --cluster-report $(CLUSTER_BUILD)/3_2_scan_stitch.rpt | tee $(CHECK_BUILD)/scan_shift_cluster.txt
 
+# the engine's netlist comes from CHECK_ENGINE_LAYOUT at CHECK_ENGINE_STAGE (the ECO's, from eco/eco.mk)
+CHECK_ENGINE_LAYOUT ?= $(ENGINE_BUILD)
+CHECK_ENGINE_STAGE ?= $(CHECK_NETLIST_STAGE)
+
+$(CHECK_BUILD)/engine_netlist.v: flow/common/write_netlist.tcl FORCE | $(CHECK_BUILD)
+	@test -f $(CHECK_ENGINE_LAYOUT)/$(CHECK_ENGINE_STAGE).odb || { echo "no $(CHECK_ENGINE_LAYOUT)/$(CHECK_ENGINE_STAGE).odb"; exit 1; }
+	BUILD=$(CHECK_ENGINE_LAYOUT) NETLIST_STAGE=$(CHECK_ENGINE_STAGE) NETLIST_OUT=$@ $(call write_netlist,$(@:.v=.log))
+
 $(CHECK_BUILD)/%_netlist.v: flow/common/write_netlist.tcl FORCE | $(CHECK_BUILD)
 	@test -f build/$*/$(CHECK_NETLIST_STAGE).odb || { echo "no build/$*/$(CHECK_NETLIST_STAGE).odb"; exit 1; }
 	BUILD=build/$* NETLIST_STAGE=$(CHECK_NETLIST_STAGE) NETLIST_OUT=$@ $(call write_netlist,$(@:.v=.log))

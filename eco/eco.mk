@@ -203,21 +203,23 @@ signoff: signoff-engine-eco signoff-cluster-eco
 
 # Flat timing and core skew across the ECO'd levels, each by its sign-off run's netlist and
 # parasitics, the idle ratio of the ECO'd cluster from the patched sources' workload run, and the
-# turnaround on the patched RTL.
+# turnaround, four-state reset and scan shift checks on the patched RTL and the ECO'd netlists (the
+# engine's scan chains from its final netlist, since the ECO has no stitched stage of its own).
 ECO_FLAT_BUILD := build/flat-eco
 ECO_IDLE_BUILD := build/idle-eco
 ECO_CHECK_BUILD := build/checks-eco
 eco_check_settings = FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) CHECK_BUILD=$(ECO_CHECK_BUILD) \
 	    FLAT_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_ECO_OUT) FLAT_CLUSTER_SIGNOFF=$(SIGNOFF_CLUSTER_ECO_OUT) \
 	    FLAT_ENGINE_BUILD=$(ECO_BUILD) FLAT_ENGINE_VIEWS=$(ECO_VIEW_DIR) IDLE_BENCH_FILES="$(ECO_BENCH_FILES)" \
-	    DESIGN_RTL="$(ECO_DESIGN_RTL)"
+	    DESIGN_RTL="$(ECO_DESIGN_RTL)" XPROP_NETLIST=$(ECO_BUILD)/synth.v \
+	    CHECK_ENGINE_LAYOUT=$(ECO_BUILD) CHECK_ENGINE_STAGE=6_1_final
 
 eco-checks: | signoff-cluster-eco eco-source $(SRAM_MODELS)
-	$(MAKE) -k check-turnaround check-flat-timing check-idle-ratio $(eco_check_settings)
+	$(MAKE) -k target-checks check-flat-timing check-idle-ratio $(eco_check_settings)
 
 # the same, on whatever sign-off runs the variables name, without starting them
 eco-checks-only: | eco-source $(SRAM_MODELS)
-	$(MAKE) -k check-turnaround check-flat-timing check-idle-ratio $(eco_check_settings)
+	$(MAKE) -k target-checks check-flat-timing check-idle-ratio $(eco_check_settings)
 
 signoff: eco-checks
 

@@ -51,3 +51,6 @@ so-placement,d354c31,cluster,sign-off checks,,,,,,,"placement item PASS on the l
 checks-channels,a00f71a,both,own checks,,,,,,,"on the final layouts with the streams in the channels: turnaround 26 cycles; four-state reset 0 unknown of 349 controls (RTL) and 43 (engine netlist); scan shift through 18 cluster and 2 engine chains, 0 errors"
 idle-channels,a00f71a,cluster,idle ratio,,,,,,,"7.6% (estimate, limit 15%), one colour 54.5%; flow netlist and SPEF of the top, sign-off's of the engine; 3 min 29 s with the checks above"
 signoff-cluster-fence,d354c31,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run with --record on the database without the band fence: 28 checks pass (placement, timing, slew, IR 1.43%/1.47%, LVS, DRC); levels failed because the engine report judged the clean clone's engine GDS, not the working build's; 64 min"
+handoff-eco,1604af8,both,hand-off,,,,,,,"make handoff from the ECO'd engine's database and the signed-off top: 22 files in 4 min 16 s; model sessions' mean clk arrival 650.3 / 515.3 / 442.0 ps (SS/TT/FF), engine 311.1 / 235.3 / 192.7 ps; supply pins as in build/handoff-dev (1,533 shapes a net)"
+latency-probe,1604af8,cluster,timing model,,,,,,,"the cluster's slow model session with the driving cell kept in the constraints: clk 665.3 ps, pclk 103.0 ps (15.0 and 17.5 ps above the model session); pclk within 1 ps of sign-off, 33.6 ps of clk not traced"
+checks-eco-trial,bfbcde9,both,own checks,,,,,,,"on the patched RTL and the ECO'd netlists of the working build: turnaround 26 cycles; 0 unknown of 349 controls (RTL) and 43 (ECO'd synthesized engine); scan shift through 18 cluster and 2 engine chains, 0 errors, engine chains from its final netlist"

@@ -457,6 +457,7 @@ IDLE_LEAST_REGISTERS_PCT := 95
 
 FLAT_SLOW_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 FLAT_FAST_LIBS = $(ENGINE_FAST_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+FLAT_TYPICAL_LIBS = $(ENGINE_TYPICAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # A level's netlist and parasitics come from its sign-off run where that run holds the same layout, and otherwise
 # from the level's own final stage and views.
@@ -468,17 +469,19 @@ FLAT_CLUSTER_NETLIST = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/layo
 engine_spef = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/parasitics/$(2).spef,$(FLAT_ENGINE_VIEWS)/ksap_engine_$(1).spef)
 cluster_spef = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/parasitics/$(2).spef,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).spef)
 
-flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
+flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_TYPICAL_LIBS="$(FLAT_TYPICAL_LIBS)" \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
 	FLAT_ENGINE_SPEF_SLOW=$(call engine_spef,slow,SS) FLAT_ENGINE_SPEF_FAST=$(call engine_spef,fast,FF) \
-	FLAT_CLUSTER_SPEF_SLOW=$(call cluster_spef,slow,SS) FLAT_CLUSTER_SPEF_FAST=$(call cluster_spef,fast,FF)
+	FLAT_ENGINE_SPEF_TYPICAL=$(call engine_spef,typical,TT) \
+	FLAT_CLUSTER_SPEF_SLOW=$(call cluster_spef,slow,SS) FLAT_CLUSTER_SPEF_FAST=$(call cluster_spef,fast,FF) \
+	FLAT_CLUSTER_SPEF_TYPICAL=$(call cluster_spef,typical,TT)
 
 $(FLAT_BUILD) $(IDLE_BUILD):
 	mkdir -p $@
 
-# setup at SS, hold at SS and FF, in both modes, with the core skew of clk over the registers of both levels, one
-# session for each mode and corner
-FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).log))
+# setup at SS and TT, hold at SS, TT and FF, in both modes, with the core skew of clk over the registers of both
+# levels, one session for each mode and corner
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FLAT_BUILD)/$(mode)_$(corner).log))
 
 check-flat-timing: $(FLAT_SESSIONS) checks/flat_check.py
 	python3 checks/flat_check.py --skew-limit $(SKEW_LIMIT_PS) $(foreach log,$(FLAT_SESSIONS),--log $(log)) \

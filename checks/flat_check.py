@@ -33,13 +33,17 @@ args = parser.parse_args()
 for source in args.source:
     print(f"source {source}")
 
+# every corner of sign-off: setup at the slow and typical ones, hold at all three
+CORNERS = ("slow", "typical", "fast")
+SETUP_CORNERS = ("slow", "typical")
+
 figures = {}
 modes = []
 sessions = set()
 for path in args.log:
     found, seconds = read_log(path)
-    tags = {re.match(r"flat_hold_slack_ns_(\w+)_(slow|fast)$", key).groups() for key in found
-            if re.match(r"flat_hold_slack_ns_(\w+)_(slow|fast)$", key)}
+    tags = {re.match(r"flat_hold_slack_ns_(\w+)_(slow|typical|fast)$", key).groups() for key in found
+            if re.match(r"flat_hold_slack_ns_(\w+)_(slow|typical|fast)$", key)}
     if len(tags) != 1:
         fail(f"{path} gives hold slack for {sorted(tags) or 'no mode and corner'}")
     mode, corner = tags.pop()
@@ -51,7 +55,7 @@ for path in args.log:
     figures.update(found)
     print(f"flat_seconds_{mode}_{corner} {seconds:.0f}")
 for mode in modes:
-    for corner in ("slow", "fast"):
+    for corner in CORNERS:
         if (mode, corner) not in sessions:
             fail(f"no session of mode {mode} at the {corner} corner")
 
@@ -59,22 +63,24 @@ setup = []
 hold = []
 misses = []
 for mode in modes:
-    keys = [f"flat_setup_slack_ns_{mode}_slow", f"flat_hold_slack_ns_{mode}_slow", f"flat_hold_slack_ns_{mode}_fast"]
+    setup_keys = [f"flat_setup_slack_ns_{mode}_{corner}" for corner in SETUP_CORNERS]
+    hold_keys = [f"flat_hold_slack_ns_{mode}_{corner}" for corner in CORNERS]
+    keys = setup_keys + hold_keys
     for direction in ("in", "out", "scan"):
-        keys += [f"flat_boundary_{direction}_setup_slack_ns_{mode}_slow",
-                 f"flat_boundary_{direction}_hold_slack_ns_{mode}_slow",
-                 f"flat_boundary_{direction}_hold_slack_ns_{mode}_fast"]
-    annotation = [f"unannotated_loaded_drivers_{mode}_slow", f"unannotated_loaded_drivers_{mode}_fast"]
+        keys += [f"flat_boundary_{direction}_setup_slack_ns_{mode}_{corner}" for corner in SETUP_CORNERS]
+        keys += [f"flat_boundary_{direction}_hold_slack_ns_{mode}_{corner}" for corner in CORNERS]
+    annotation = [f"unannotated_loaded_drivers_{mode}_{corner}" for corner in CORNERS]
     excepted = f"flat_boundary_scan_setup_excepted_{mode}"
     if figures.get(excepted) == 1:
         print(f"{excepted} 1")
-        keys.remove(f"flat_boundary_scan_setup_slack_ns_{mode}_slow")
+        for corner in SETUP_CORNERS:
+            keys.remove(f"flat_boundary_scan_setup_slack_ns_{mode}_{corner}")
     for key in keys + annotation:
         if key not in figures:
             fail(f"no {key} in the {mode} sessions")
         print(f"{key} {figures[key]:g}")
-    setup.append(figures[keys[0]])
-    hold += [figures[keys[1]], figures[keys[2]]]
+    setup += [figures[key] for key in setup_keys]
+    hold += [figures[key] for key in hold_keys]
     for key in keys:
         if figures[key] < 0:
             misses.append(key)
@@ -85,7 +91,7 @@ for mode in modes:
 if "func" not in modes:
     fail("no session in the func mode, which gives the skew")
 skews = []
-for corner in ("slow", "fast"):
+for corner in CORNERS:
     for key in (f"clock_skew_ps_{corner}", f"registers_latency_min_ps_{corner}", f"registers_latency_max_ps_{corner}",
                 f"srams_latency_min_ps_{corner}", f"srams_latency_max_ps_{corner}"):
         if key not in figures:

@@ -8,12 +8,13 @@ source [file dirname [info script]]/flat_design.tcl
 check_annotation $tag
 set report_dir $::env(FLAT_REPORTS)
 
-# worst slack of each check, setup at the slow corner only
+# worst slack of each check; setup at the slow and typical corners, not at the fast one
 proc slack_ns {side corner} {
     expr {[worst_slack -$side -scene $corner] / 1000.0}
 }
-if {$corner eq "slow"} {
-    puts [format "flat_setup_slack_ns_%s_slow %.4f" $mode [slack_ns max slow]]
+set setup_corner [expr {$corner in {slow typical}}]
+if {$setup_corner} {
+    puts [format "flat_setup_slack_ns_%s_%s %.4f" $mode $corner [slack_ns max $corner]]
 }
 puts [format "flat_hold_slack_ns_%s_%s %.4f" $mode $corner [slack_ns min $corner]]
 elapsed slack
@@ -44,14 +45,14 @@ proc boundary_slack {side corner pins} {
     expr {[tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] / 1000.0}
 }
 
-set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set checks [expr {$setup_corner ? {max min} : {min}}]
 set boundary [open $report_dir/boundary_$tag.rpt w]
 foreach {direction pins} [list in $engine_inputs out $engine_outputs scan $engine_scan] {
     foreach side $checks {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         # In functional use the constraints drop setup on the scan feed-throughs, so none may be left to time.
         if {$direction eq "scan" && $mode eq "func" && $side eq "max"} {
-            if {[llength [find_timing_paths -through [get_pins $pins] -path_delay max -scenes slow -group_path_count 1]]} {
+            if {[llength [find_timing_paths -through [get_pins $pins] -path_delay max -scenes $corner -group_path_count 1]]} {
                 error "a setup path through the engines' scan pins is timed in the func mode"
             }
             puts "flat_boundary_scan_setup_excepted_func 1"

@@ -54,3 +54,4 @@ signoff-cluster-fence,d354c31,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole r
 handoff-eco,1604af8,both,hand-off,,,,,,,"make handoff from the ECO'd engine's database and the signed-off top: 22 files in 4 min 16 s; model sessions' mean clk arrival 650.3 / 515.3 / 442.0 ps (SS/TT/FF), engine 311.1 / 235.3 / 192.7 ps; supply pins as in build/handoff-dev (1,533 shapes a net)"
 latency-probe,1604af8,cluster,timing model,,,,,,,"the cluster's slow model session with the driving cell kept in the constraints: clk 665.3 ps, pclk 103.0 ps (15.0 and 17.5 ps above the model session); pclk within 1 ps of sign-off, 33.6 ps of clk not traced"
 checks-eco-trial,bfbcde9,both,own checks,,,,,,,"on the patched RTL and the ECO'd netlists of the working build: turnaround 26 cycles; 0 unknown of 349 controls (RTL) and 43 (ECO'd synthesized engine); scan shift through 18 cluster and 2 engine chains, 0 errors, engine chains from its final netlist"
+flat-three-corners,2f8c774,both,flat timing,0.0315,,0.0086,,,,"six sessions, both modes at SS, TT and FF: engine of the clean run's engine sign-off (make-signoff-v1), cluster of signoff-cluster-fence; TT setup +0.2117 ns, TT hold +0.0155 ns; skew 71.0 / 75.8 / 82.7 ps (SS/TT/FF); the check failed as it should when given no typical session; 8 min 17 s"

@@ -69,3 +69,31 @@ with the two scan exceptions taken out (``a setup path through the
 engines' scan pins is timed in the func mode``, exit 1). Slack is printed
 to 0.1 ps, since the miss above printed as -0.000 at three decimals and
 passed.
+
+On the signed-off layouts, at every corner
+------------------------------------------
+
+Run ``flat-v1`` (commit 2eb99fb) read the netlists and parasitics of the
+two whole runs of ``make-signoff-v1``, both ``SIGNOFF PASS``, and timed
+each mode at SS, TT and FF in a session of its own. The typical corner
+was added for this run: setup is checked at SS and TT, hold at all three,
+and the check fails without a typical session (seen on the logs of the
+four-session run, ``no session of mode func at the typical corner``).
+
+=========================  ===========  ===========  ===========
+Worst slack, ns            SS           TT           FF
+=========================  ===========  ===========  ===========
+Setup, func                +0.0315      +0.2117
+Setup, shift               +0.341       +0.6125
+Hold, func and shift       +0.0232      +0.0155      +0.0086
+Into the engines, hold     +0.1407      +0.1021      +0.0812
+Out of the engines, hold   +0.1938      +0.1237      +0.0785
+Scan pins, hold            +0.0711      +0.0463      +0.0329
+Core skew of clk           71.0 ps      75.8 ps      82.7 ps
+=========================  ===========  ===========  ===========
+
+Every check passes (``misses none``), and the SS and FF figures equal
+those of run ``flat-channels``. Paths through an SRAM rest on its
+typical-only view with a 10% derate, so they are estimates. The
+project's own flat check inside ``make-signoff-v1`` (at commit 4589a6a,
+before the typical corner) gave the same SS and FF figures.

@@ -59,4 +59,43 @@ the engine GDS written in that clone, while this run merged the engine GDS
 of the working build. The two GDS files hold the same layout but are not
 the same file. The engine's own whole run must be repeated on the working
 build, or the cluster run made in the clean clone, before the cluster can
-end ``SIGNOFF PASS``. Neither was run in this session.
+end ``SIGNOFF PASS``.
+
+Clean checkout with the ECO levels
+----------------------------------
+
+``make signoff`` now builds every layout first (``layouts``: both frozen
+levels, the ECO'd engine and the ECO'd cluster) and then runs the sign-off
+command on the engine, the cluster, the ECO'd engine and the ECO'd cluster,
+in that order, with the project's own checks of the frozen levels after
+the cluster. ``make -k signoff SIGNOFF_FLAGS=--record`` ran in a fresh
+clone of commit 4589a6a with an empty build folder (run
+``make-signoff-v1``), started at 18:07 UTC. All four layouts were built
+within the first 20 minutes.
+
+=====================================  =====================  =====================
+Figure                                 Engine                 Cluster
+=====================================  =====================  =====================
+Verdict                                PASS, 28 checks        PASS, 29 checks
+Ended (UTC)                            19:28                  20:51
+Setup slack, worst                     +0.0475 ns             +0.0146 ns
+Hold slack, worst                      +0.0086 ns             +0.0284 ns
+Port skew, worst corner                36.8 ps                19.6 ps
+Clock latency, clk at SS               328.8 ps               698.9 ps
+Static IR drop, worst net              0.63% (VSS)            1.47% (VSS), 1.43% VDD
+Power, workload (estimate)             89.22 mW               715.9 mW
+Line / branch coverage                 99.48% / 99.32%        99.62% / 99.51%
+Mutants, all / control                 29 of 30 / 19 of 20    30 of 30 / 17 of 20
+Placed cells                           44,649                 37,494 (top)
+DRC, LVS, routing                      pass, 0 router         pass, 0 router
+                                       violations             violations
+=====================================  =====================  =====================
+
+The recorded figures equal the rows already in ``runs/signoff.csv``, so
+``--record`` left the file unchanged. The command's summaries are in
+``runs/signoff-engine/summary.txt`` and ``runs/signoff-cluster/summary.txt``.
+The cluster's ``levels`` check passed, since the engine report it read
+judged the engine GDS that the cluster merges. The two runs ran beside a
+partial sign-off run of the ECO'd engine on four jobs and other checks,
+which lengthened both.
+

@@ -55,3 +55,6 @@ handoff-eco,1604af8,both,hand-off,,,,,,,"make handoff from the ECO'd engine's da
 latency-probe,1604af8,cluster,timing model,,,,,,,"the cluster's slow model session with the driving cell kept in the constraints: clk 665.3 ps, pclk 103.0 ps (15.0 and 17.5 ps above the model session); pclk within 1 ps of sign-off, 33.6 ps of clk not traced"
 checks-eco-trial,bfbcde9,both,own checks,,,,,,,"on the patched RTL and the ECO'd netlists of the working build: turnaround 26 cycles; 0 unknown of 349 controls (RTL) and 43 (ECO'd synthesized engine); scan shift through 18 cluster and 2 engine chains, 0 errors, engine chains from its final netlist"
 flat-three-corners,2f8c774,both,flat timing,0.0315,,0.0086,,,,"six sessions, both modes at SS, TT and FF: engine of the clean run's engine sign-off (make-signoff-v1), cluster of signoff-cluster-fence; TT setup +0.2117 ns, TT hold +0.0155 ns; skew 71.0 / 75.8 / 82.7 ps (SS/TT/FF); the check failed as it should when given no typical session; 8 min 17 s"
+make-signoff-v1,4589a6a,both,sign-off,0.0146,,0.0086,,0,,"make -k signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty build folder, started 18:07 UTC: all four layouts built, engine SIGNOFF PASS (28 checks, 19:28) and cluster SIGNOFF PASS (29 checks, levels among them, 20:51); figures equal to the record, which did not change; own checks after them pass; the ECO levels follow in the same run"
+checks-v1,4589a6a,both,own checks,,,,,,,"inside make-signoff-v1, on its layouts: turnaround 26 cycles; 0 unknown of 349 controls (RTL) and 43 (engine netlist); scan shift through 18 cluster and 2 engine chains, 0 errors; flat timing at SS and FF misses none; idle ratio 7.6% (estimate), one colour 54.5%"
+flat-v1,2eb99fb,both,flat timing,0.0315,,0.0086,,,,"netlists and parasitics of both whole runs of make-signoff-v1, six sessions (both modes at SS, TT and FF): misses none; TT setup +0.2117 ns and hold +0.0155 ns; skew 71.0 / 75.8 / 82.7 ps; 5 min 12 s"

@@ -58,3 +58,4 @@ flat-three-corners,2f8c774,both,flat timing,0.0315,,0.0086,,,,"six sessions, bot
 make-signoff-v1,4589a6a,both,sign-off,0.0146,,0.0086,,0,,"make -k signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty build folder, started 18:07 UTC: all four layouts built, engine SIGNOFF PASS (28 checks, 19:28) and cluster SIGNOFF PASS (29 checks, levels among them, 20:51); figures equal to the record, which did not change; own checks after them pass; the ECO levels follow in the same run"
 checks-v1,4589a6a,both,own checks,,,,,,,"inside make-signoff-v1, on its layouts: turnaround 26 cycles; 0 unknown of 349 controls (RTL) and 43 (engine netlist); scan shift through 18 cluster and 2 engine chains, 0 errors; flat timing at SS and FF misses none; idle ratio 7.6% (estimate), one colour 54.5%"
 flat-v1,2eb99fb,both,flat timing,0.0315,,0.0086,,,,"netlists and parasitics of both whole runs of make-signoff-v1, six sessions (both modes at SS, TT and FF): misses none; TT setup +0.2117 ns and hold +0.0155 ns; skew 71.0 / 75.8 / 82.7 ps; 5 min 12 s"
+so-eco-engine-pre,1604af8,engine ECO,sign-off checks,,,,,,,"the ECO'd engine of the working build, 18 checks on four jobs beside the clean run, to find misses early: 16 ended (design, bench, coverage, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir pass; antenna N/A); gatesim and drc were stopped unfinished once the clean run's whole ECO run had them in hand"

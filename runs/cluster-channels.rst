@@ -52,19 +52,19 @@ Two faults were found on the way and fixed before the run below.
 Result
 ------
 
-==============================  ===================  ===================  ===================
-Figure                          ``signoff-cluster``  ``cluster-channels``  ``cluster-channels``
-                                ``-open`` (before)   ``-v1``              (after)
-==============================  ===================  ===================  ===================
-Slew pins over 0.32 ns at SS    87, worst 0.487 ns   3, worst 0.351 ns    0
-Setup, worst of both modes      +0.057 ns            +0.039 ns            +0.0146 ns
-Hold, worst of both modes       +0.0073 ns           +0.0156 ns           +0.0284 ns
-Output hold on the APB bus      +0.0073 ns                                +0.0465 ns
-Port skew                       20.9 ps                                   19.6 ps
-Longest stream piece            about 240 um         119.1 um at global   109.0 um routed
-                                                     route
-Top cells (final stage)         28,460               32,918               37,493
-==============================  ===================  ===================  ===================
+==============================  ======================  ======================  ======================
+Figure                          ``signoff-cluster``     ``cluster-channels``    ``cluster-channels``
+                                ``-open`` (before)      ``-v1``                 (after)
+==============================  ======================  ======================  ======================
+Slew pins over 0.32 ns at SS    87, worst 0.487 ns      3, worst 0.351 ns       0
+Setup, worst of both modes      +0.057 ns               +0.039 ns               +0.0146 ns
+Hold, worst of both modes       +0.0073 ns              +0.0156 ns              +0.0284 ns
+Output hold on the APB bus      +0.0073 ns                                      +0.0465 ns
+Port skew                       20.9 ps                                         19.6 ps
+Longest stream piece            about 240 um            119.1 um at global      109.0 um routed
+                                                        route
+Top cells (final stage)         28,460                  32,918                  37,493
+==============================  ======================  ======================  ======================
 
 The last two columns come from ``signoff run --only slack,electrical,clocks``
 on the routed layout, the first from the whole run. In the run after the

@@ -41,3 +41,31 @@ engine,setup_slack_ns,0.047512
 engine,synth_cells,34399
 engine,timed_endpoints,36288
 engine,wire_length_um,664185
+engine_eco,bench_colour_end_ns,115519
+engine_eco,bench_colour_start_ns,63884
+engine_eco,bench_idle_end_ns,63833
+engine_eco,bench_idle_start_ns,58833
+engine_eco,bench_iteration_cycles,41308
+engine_eco,bench_lanes,1
+engine_eco,bench_rounding_beside_tie_negative,9431
+engine_eco,bench_rounding_carries_at_127,418
+engine_eco,bench_rounding_carries_raised,102
+engine_eco,bench_rounding_ties_even_negative,5217
+engine_eco,bench_rounding_ties_even_positive,5709
+engine_eco,bench_rounding_ties_odd_negative,5036
+engine_eco,bench_rounding_ties_odd_positive,5769
+engine_eco,bench_solve_end_ns,58769
+engine_eco,bench_solve_start_ns,7134
+engine_eco,cell_area_um2,7103.89
+engine_eco,core_area_um2,60008.9
+engine_eco,die_area_um2,62145.8
+engine_eco,eco_changed_pct,5.92175
+engine_eco,excepted_endpoints,0
+engine_eco,exceptions,4
+engine_eco,hold_slack_ns,0.008888
+engine_eco,period_ns,1.25
+engine_eco,power_mw,89.4519
+engine_eco,setup_slack_ns,0.050232
+engine_eco,synth_cells,36653
+engine_eco,timed_endpoints,36288
+engine_eco,wire_length_um,707234

@@ -121,6 +121,13 @@ and cycles 20 and 21 were run apart and side by side on the same model
 the proof is complete. The mutant's effect is on power alone, which the
 idle-ratio check measures (not run on the mutant).
 
+The base case was later run to its end in one go, as the task stands
+(``sby -f --prefix build/formal/onego formal/mutants.sby root_gate_base``,
+run ``formal-root-gate-onego``, with ``formal/`` as committed): ABC's
+``bmc3`` passed all 22 cycles (``DONE (PASS, rc=0)``, no trace) in 3 h 52
+min of wall time and 3 h 22 min of process time, beside other runs. Cycle
+17 took 27 min, 18 about 37 min, 19 48 min, 20 57 min and 21 62 min.
+
 The same result makes the open root gate of the other tasks' model exact,
 so their proofs hold for the engine with its gate.
 

@@ -60,3 +60,4 @@ checks-v1,4589a6a,both,own checks,,,,,,,"inside make-signoff-v1, on its layouts:
 flat-v1,2eb99fb,both,flat timing,0.0315,,0.0086,,,,"netlists and parasitics of both whole runs of make-signoff-v1, six sessions (both modes at SS, TT and FF): misses none; TT setup +0.2117 ns and hold +0.0155 ns; skew 71.0 / 75.8 / 82.7 ps; 5 min 12 s"
 so-eco-engine-pre,1604af8,engine ECO,sign-off checks,,,,,,,"the ECO'd engine of the working build, 18 checks on four jobs beside the clean run, to find misses early: 16 ended (design, bench, coverage, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir pass; antenna N/A); gatesim and drc were stopped unfinished once the clean run's whole ECO run had them in hand"
 signoff-engine-eco-v1,4589a6a,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"whole run with --record inside make-signoff-v1 on the ECO'd engine built there: SIGNOFF PASS engine_eco, 29 checks (frozen among them, 0 changes); 5.92% changed (2,582 added, 62 removed); 47,169 placed cells; IR 0.63% VSS, 0.54% VDD; mutants 29 of 30 and 20 of 20; power 89.45 mW (estimate); 28 figures recorded"
+formal-root-gate-onego,e61cc11,engine,formal proof,,,,,,,"base case of the root clock gate's proof (mutant 108) in one run: bmc3 over 22 cycles PASS, no trace; 3 h 52 min wall, 3 h 22 min process, beside other runs"

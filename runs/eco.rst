@@ -271,9 +271,50 @@ their typical-only views and are estimates, and so is the power.
 An earlier partial run on the working build (``so-eco-engine-pre``, 16
 checks on four jobs) found no miss either.
 
+The ECO'd cluster
+-----------------
+
+The same run then built the ECO'd cluster (the top's final DEF as it is,
+the GDS merged with the ECO'd engine) and ran the whole command on it with
+``--record``. It ended ``SIGNOFF FAIL cluster_eco: 28 passed; failed:
+frozen, goals`` at 23:15 UTC (summary in
+``runs/signoff-cluster-eco/summary.txt``)::
+
+    ERROR frozen       0 of 1 items passed, 50 s
+            error run: frozen.start is the final layout itself
+    ERROR goals        2 of 3 items passed, 0 s
+            error eco_changed_pct: this run measured no figure cells_added; ...
+
+Cause: the configuration freezes the top against the signed-off cluster's
+final DEF, and the ECO'd cluster's DEF is that layout unchanged, since the
+ECO changes only what lies inside the engines. The command will not
+compare a layout with itself, and the goal of the changed share reads the
+counts that the frozen check would give. Pointing the start at the
+signed-off database instead failed too: the command's OpenROAD cannot read
+the layout tool's database (``incompatible database schema revision 0.139
+> 0.129``, run ``try-frozen-odb``). The two items stand in
+``signoff/pending`` as ``tool:`` rows. In their place,
+``flow/common/same_def.py`` finds the ECO'd cluster's DEF and the
+signed-off one the same layout (exit 0), so none of the top's 37,494
+instances changed; on a copy that still held the band fence it exits 1.
+The configuration was not changed to make the check pass. No whole run
+has been made since the rows were added, which would end ``SIGNOFF OPEN``.
+
+Every other check passed: slack (+0.0146 ns setup, +0.0284 ns hold, as
+the frozen cluster), electrical, clocks (port skew 19.6 ps), IR drop
+(1.44% VDD, 1.48% VSS), power (717.8 mW at TT, an estimate), DRC, LVS,
+routing, ``levels`` (the ECO'd engine's report judged the merged GDS),
+gatesim, mutants (30 of 30 and 17 of 20), coverage (99.63% of lines and
+99.51% of branches) and the bench, whose rounding figures it recorded.
+Flat timing over both ECO'd levels and the own checks are in run
+``flat-eco-v1`` (``runs/flat-timing.rst``) and ``checks-eco-v1``.
+
 Open
 ----
 
+- The ECO'd cluster's frozen check and changed-share goal (above).
+- ``signoff run --release`` at both ECO levels and the tag v1.0 were not
+  made.
 - The changed register list is taken from the trial, where the equivalence
   checker confirmed it. ``eco_count.py`` found no other register whose next
   state differs, by random simulation.

@@ -97,3 +97,27 @@ those of run ``flat-channels``. Paths through an SRAM rest on its
 typical-only view with a 10% derate, so they are estimates. The
 project's own flat check inside ``make-signoff-v1`` (at commit 4589a6a,
 before the typical corner) gave the same SS and FF figures.
+
+The ECO'd cluster
+-----------------
+
+Run ``flat-eco-v1`` (``make eco-checks-only``, commit 4e9a461, 9 min 40 s)
+timed the ECO'd cluster flat: the ECO'd engine's netlist and parasitics
+from its whole run in ``make-signoff-v1`` in all eight places, and the
+top's from the frozen cluster's whole run in the same build, since the
+ECO'd cluster keeps the top's DEF as it was (its sign-off's frozen check).
+
+=========================  ===========  ===========  ===========
+Worst slack, ns            SS           TT           FF
+=========================  ===========  ===========  ===========
+Setup, func                +0.0289      +0.2116
+Setup, shift               +0.341       +0.6125
+Hold, func and shift       +0.0226      +0.0152      +0.0089
+Into the engines, hold     +0.1418                   +0.0821
+Out of the engines, hold   +0.1926                   +0.0760
+Scan pins, hold            +0.0759                   +0.0366
+Core skew of clk           71.9 ps      75.6 ps      82.8 ps
+=========================  ===========  ===========  ===========
+
+Every check passes (``misses none``). The worst setup path of the ECO'd
+cluster is 2.6 ps nearer its limit than the frozen one's.

@@ -99,3 +99,14 @@ judged the engine GDS that the cluster merges. The two runs ran beside a
 partial sign-off run of the ECO'd engine on four jobs and other checks,
 which lengthened both.
 
+
+The ECO levels followed in the same run. The ECO'd engine ended ``SIGNOFF
+PASS engine_eco`` (29 checks) at 22:06 UTC and the ECO'd cluster ``SIGNOFF
+FAIL cluster_eco`` (28 checks passed, frozen and one goal failed, as the
+command cannot compare the unchanged top with itself; ``runs/eco.rst``)
+at 23:15 UTC. The whole run took 308 min 37 s of wall time and 2,606 min
+of user time, beside other runs. Both ECO levels wrote their figures to
+``runs/signoff.csv``. The clone's checkout predates ``make eco-checks``, so
+the own checks of the ECO'd levels ran afterwards on the same build (runs
+``flat-eco-v1`` and ``checks-eco-v1``), as did the three-corner flat run
+of the frozen levels (``flat-v1``).

@@ -61,3 +61,8 @@ flat-v1,2eb99fb,both,flat timing,0.0315,,0.0086,,,,"netlists and parasitics of b
 so-eco-engine-pre,1604af8,engine ECO,sign-off checks,,,,,,,"the ECO'd engine of the working build, 18 checks on four jobs beside the clean run, to find misses early: 16 ended (design, bench, coverage, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir pass; antenna N/A); gatesim and drc were stopped unfinished once the clean run's whole ECO run had them in hand"
 signoff-engine-eco-v1,4589a6a,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"whole run with --record inside make-signoff-v1 on the ECO'd engine built there: SIGNOFF PASS engine_eco, 29 checks (frozen among them, 0 changes); 5.92% changed (2,582 added, 62 removed); 47,169 placed cells; IR 0.63% VSS, 0.54% VDD; mutants 29 of 30 and 20 of 20; power 89.45 mW (estimate); 28 figures recorded"
 formal-root-gate-onego,e61cc11,engine,formal proof,,,,,,,"base case of the root clock gate's proof (mutant 108) in one run: bmc3 over 22 cycles PASS, no trace; 3 h 52 min wall, 3 h 22 min process, beside other runs"
+flat-eco-v1,4e9a461,both ECO,flat timing,0.0289,,0.0089,,,,"make eco-checks-only on the whole runs of make-signoff-v1: ECO'd engine in all eight places with its sign-off netlist and parasitics, the top's from the frozen cluster's run (same DEF); six sessions, misses none; TT setup +0.2116 ns, hold +0.0152 ns; skew 71.9 / 75.6 / 82.8 ps"
+checks-eco-v1,4e9a461,both ECO,own checks,,,,,,,"same make call: turnaround 26 cycles on the patched RTL; 0 unknown of 349 controls (patched RTL) and 43 (ECO'd synthesized engine); scan shift through 18 cluster and 2 engine chains, 0 errors (engine chains from the ECO'd final netlist); idle ratio 8.6% (estimate), one colour 55.0%"
+signoff-cluster-eco-v1,4589a6a,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"whole run with --record inside make-signoff-v1: SIGNOFF FAIL, 28 checks pass (slack, electrical, clocks, IR 1.44%/1.48%, DRC, LVS, levels, gatesim, mutants); frozen stops with 'frozen.start is the final layout itself' (the top's DEF is unchanged) and the changed-share goal has no counts; both listed as tool: rows with a DEF comparison standing in; power 717.8 mW (estimate)"
+try-frozen-odb,4589a6a,cluster ECO,sign-off checks,,,,,,,"frozen with the signed-off cluster's database as start: the command's OpenROAD cannot read it (schema 0.139 > 0.129); not taken"
+make-signoff-v1-eco,4589a6a,both ECO,sign-off,,,,,,,"the same make call's ECO levels: engine_eco SIGNOFF PASS (22:06 UTC), cluster_eco SIGNOFF FAIL on frozen and one goal (23:15 UTC); whole make call 308 min 37 s"

@@ -66,3 +66,4 @@ checks-eco-v1,4e9a461,both ECO,own checks,,,,,,,"same make call: turnaround 26 c
 signoff-cluster-eco-v1,4589a6a,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"whole run with --record inside make-signoff-v1: SIGNOFF FAIL, 28 checks pass (slack, electrical, clocks, IR 1.44%/1.48%, DRC, LVS, levels, gatesim, mutants); frozen stops with 'frozen.start is the final layout itself' (the top's DEF is unchanged) and the changed-share goal has no counts; both listed as tool: rows with a DEF comparison standing in; power 717.8 mW (estimate)"
 try-frozen-odb,4589a6a,cluster ECO,sign-off checks,,,,,,,"frozen with the signed-off cluster's database as start: the command's OpenROAD cannot read it (schema 0.139 > 0.129); not taken"
 make-signoff-v1-eco,4589a6a,both ECO,sign-off,,,,,,,"the same make call's ECO levels: engine_eco SIGNOFF PASS (22:06 UTC), cluster_eco SIGNOFF FAIL on frozen and one goal (23:15 UTC); whole make call 308 min 37 s"
+ci-clone-v1,30f14c4,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: passes (exit 0) in 18 min 53 s"

@@ -77,6 +77,10 @@ $(ENGINE_BUILD)/5_2_detail_route.odb: $(ENGINE_BUILD)/5_1_global_route.odb const
 $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_detail_route.odb
 $(ENGINE_BUILD)/6_1_final.odb: $(ENGINE_BUILD)/5_3_eco.odb constraints/engine_func.sdc
 
+# The final stage writes its DEF and netlist beside the database; the rule lets other
+# targets ask for them, also in a parallel make.
+$(ENGINE_BUILD)/6_1_final.def $(ENGINE_BUILD)/6_1_final.v: $(ENGINE_BUILD)/6_1_final.odb ;
+
 .SECONDEXPANSION:
 $(ENGINE_BUILD)/%.odb: flow/engine/$$(word 3,$$(subst _, ,$$*))$$(if $$(word 4,$$(subst _, ,$$*)),_$$(word 4,$$(subst _, ,$$*))).tcl $(ENGINE_FLOW)
 	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc FAST_LIBS="$(ENGINE_FAST_LIBS)" \

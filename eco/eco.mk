@@ -74,6 +74,9 @@ $(ECO_BUILD)/4_route.odb: flow/engine_eco/route.tcl $(ECO_BUILD)/3_repair.odb co
 $(ECO_BUILD)/6_1_final.odb: flow/engine_eco/final.tcl $(ECO_BUILD)/4_route.odb constraints/engine_func.sdc $(ECO_FLOW)
 	$(call eco_layout,$<,$(@:.odb=.log))
 
+# written beside the final database
+$(ECO_BUILD)/6_1_final.def $(ECO_BUILD)/6_1_final.v: $(ECO_BUILD)/6_1_final.odb ;
+
 eco-netlist: $(ECO_BUILD)/1_netlist.odb
 eco-place: $(ECO_BUILD)/2_place.odb
 eco-route: $(ECO_BUILD)/6_1_final.odb

@@ -67,3 +67,6 @@ signoff-cluster-eco-v1,4589a6a,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"wh
 try-frozen-odb,4589a6a,cluster ECO,sign-off checks,,,,,,,"frozen with the signed-off cluster's database as start: the command's OpenROAD cannot read it (schema 0.139 > 0.129); not taken"
 make-signoff-v1-eco,4589a6a,both ECO,sign-off,,,,,,,"the same make call's ECO levels: engine_eco SIGNOFF PASS (22:06 UTC), cluster_eco SIGNOFF FAIL on frozen and one goal (23:15 UTC); whole make call 308 min 37 s"
 ci-clone-v1,30f14c4,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: passes (exit 0) in 18 min 53 s"
+layouts-v2,c5f99f0,both,layout,,,,,,,"make -j2 layouts on a replaced machine with an empty build folder: both frozen levels, the ECO'd engine and the ECO'd cluster in 7 min 55 s; a first -j2 attempt at 328ca8b stopped at once, as no rule named the engine's final netlist (fixed in c5f99f0)"
+try-frozen-def-v2,c5f99f0,cluster ECO,sign-off checks,,,,,,,"frozen retried with signoff 1.6d on the rebuilt layouts (--only frozen, 41 s): still 'frozen.start is the final layout itself'; the tool: row stays"
+try-frozen-odb-v2,c5f99f0,cluster ECO,sign-off checks,,,,,,,"frozen retried with the signed-off cluster's database as start: still 'incompatible database schema revision 0.139 > 0.129'; not taken"

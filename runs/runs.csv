@@ -70,3 +70,6 @@ ci-clone-v1,30f14c4,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: 
 layouts-v2,c5f99f0,both,layout,,,,,,,"make -j2 layouts on a replaced machine with an empty build folder: both frozen levels, the ECO'd engine and the ECO'd cluster in 7 min 55 s; a first -j2 attempt at 328ca8b stopped at once, as no rule named the engine's final netlist (fixed in c5f99f0)"
 try-frozen-def-v2,c5f99f0,cluster ECO,sign-off checks,,,,,,,"frozen retried with signoff 1.6d on the rebuilt layouts (--only frozen, 41 s): still 'frozen.start is the final layout itself'; the tool: row stays"
 try-frozen-odb-v2,c5f99f0,cluster ECO,sign-off checks,,,,,,,"frozen retried with the signed-off cluster's database as start: still 'incompatible database schema revision 0.139 > 0.129'; not taken"
+idle-frozen-views,c5f99f0,cluster,idle power,,,,,,,"make check-idle-ratio on the frozen layouts' own extraction (no sign-off parasitics on this machine): 7.5% (estimate), idle 10.73 mW, solve 142.96 mW at SS; 86 s"
+idle-eco-views,c5f99f0,cluster ECO,idle power,,,,,,,"the same on the ECO'd layouts: 8.5% (estimate), idle 12.26 mW, solve 144.63 mW; the rise is 1.50 mW of leakage in cells the ECO added, mostly SLVT from the repair's threshold swaps in u_rescale (runs/idle-eco.rst); 93 s"
+handoff-v2,40015c0,both,hand-off,,,,,,,"make handoff on the rebuilt layouts: 22 files in build/handoff (GDS, LEF, netlist, Liberty and SPEF at three corners, two SDC, for the ECO'd engine and the cluster), 4 min 41 s"

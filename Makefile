@@ -554,11 +554,12 @@ signoff: layouts signoff-engine signoff-cluster signoff-checks
 signoff-engine: engine-views
 	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT) $(SIGNOFF_FLAGS)
 
-# the cluster's level check reads the engine's report, so the engine goes first
-signoff-cluster: cluster-gds | signoff-engine
+# The cluster's level check reads the engine's report, so the engine goes first where it has no report yet; an
+# existing report is not made again when the cluster alone is asked for.
+signoff-cluster: cluster-gds | $(if $(wildcard $(SIGNOFF_ENGINE_OUT)/report.json),,signoff-engine)
 	signoff run signoff/cluster.toml --out $(SIGNOFF_CLUSTER_OUT) $(SIGNOFF_FLAGS)
 
-signoff-checks: | signoff-cluster
+signoff-checks: | $(if $(wildcard $(SIGNOFF_CLUSTER_OUT)/report.json),,signoff-cluster)
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
 
 .PHONY: all layouts signoff signoff-engine signoff-cluster signoff-checks

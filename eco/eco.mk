@@ -189,7 +189,8 @@ $(CLUSTER_ECO_BUILD)/final.gds: $(CLUSTER_ECO_BUILD)/final.def $(ECO_VIEW_DIR)/k
 
 eco-cluster: $(CLUSTER_ECO_BUILD)/final.gds eco-views
 
-# sign-off of both ECO levels; the cluster's level check reads the engine's report
+# sign-off of both ECO levels; the cluster's level check reads the engine's report, which is made first
+# only where it is missing
 SIGNOFF_ENGINE_ECO_OUT := build/signoff-engine-eco
 SIGNOFF_CLUSTER_ECO_OUT := build/signoff-cluster-eco
 ECO_TIMING_OUT := build/eco-so-engine
@@ -197,7 +198,7 @@ ECO_TIMING_OUT := build/eco-so-engine
 signoff-engine-eco: eco-views eco-gds
 	signoff run signoff/engine_eco.toml --out $(SIGNOFF_ENGINE_ECO_OUT) $(SIGNOFF_FLAGS)
 
-signoff-cluster-eco: eco-cluster | signoff-engine-eco
+signoff-cluster-eco: eco-cluster | $(if $(wildcard $(SIGNOFF_ENGINE_ECO_OUT)/report.json),,signoff-engine-eco)
 	signoff run signoff/cluster_eco.toml --out $(SIGNOFF_CLUSTER_ECO_OUT) $(SIGNOFF_FLAGS)
 
 # make signoff builds the ECO levels with the others, and signs them off after the frozen levels
@@ -217,7 +218,7 @@ eco_check_settings = FLAT_BUILD=$(ECO_FLAT_BUILD) IDLE_BUILD=$(ECO_IDLE_BUILD) C
 	    DESIGN_RTL="$(ECO_DESIGN_RTL)" XPROP_NETLIST=$(ECO_BUILD)/synth.v \
 	    CHECK_ENGINE_LAYOUT=$(ECO_BUILD) CHECK_ENGINE_STAGE=6_1_final
 
-eco-checks: | signoff-cluster-eco eco-source $(SRAM_MODELS)
+eco-checks: | $(if $(wildcard $(SIGNOFF_CLUSTER_ECO_OUT)/report.json),,signoff-cluster-eco) eco-source $(SRAM_MODELS)
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio $(eco_check_settings)
 
 # the same, on whatever sign-off runs the variables name, without starting them

@@ -73,3 +73,9 @@ try-frozen-odb-v2,c5f99f0,cluster ECO,sign-off checks,,,,,,,"frozen retried with
 idle-frozen-views,c5f99f0,cluster,idle power,,,,,,,"make check-idle-ratio on the frozen layouts' own extraction (no sign-off parasitics on this machine): 7.5% (estimate), idle 10.73 mW, solve 142.96 mW at SS; 86 s"
 idle-eco-views,c5f99f0,cluster ECO,idle power,,,,,,,"the same on the ECO'd layouts: 8.5% (estimate), idle 12.26 mW, solve 144.63 mW; the rise is 1.50 mW of leakage in cells the ECO added, mostly SLVT from the repair's threshold swaps in u_rescale (runs/idle-eco.rst); 93 s"
 handoff-v2,40015c0,both,hand-off,,,,,,,"make handoff on the rebuilt layouts: 22 files in build/handoff (GDS, LEF, netlist, Liberty and SPEF at three corners, two SDC, for the ECO'd engine and the cluster), 4 min 41 s"
+release-engine-eco-1,c5f99f0,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"signoff run signoff/engine_eco.toml --release on the rebuilt layouts: SIGNOFF PASS engine_eco, 30 checks (record among them: every figure equals its row); 5.92% changed; power 89.45 mW (estimate); 59 min 52 s"
+ci-clone-v2,cd1623b,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME beside a whole sign-off run: passes, no make error, 50 min 41 s"
+release-engine-eco-2,cd1623b,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"the same release run again, started by make signoff-cluster-eco, which emptied the first run's folder (make rule fixed in 4671ecc): SIGNOFF PASS engine_eco, 30 checks, the same figures; about 60 min"
+flat-eco-v2,4671ecc,both ECO,flat timing,0.0289,,0.0089,,,,"make eco-checks-only on the release runs' netlists and parasitics (the ECO'd engine's from release-engine-eco-2, the top's from the ECO'd cluster's own release run): six sessions, misses none; TT setup +0.2116 ns, hold SS +0.0226, TT +0.0152, FF +0.0089 ns; core skew 71.9 / 75.6 / 82.8 ps at SS / TT / FF; the same figures as flat-eco-v1; 7 min 2 s with the own checks"
+checks-eco-v2,4671ecc,both ECO,own checks,,,,,,,"same make call: turnaround 26 cycles (16 runs pass); 0 unknown controls in the patched RTL and the ECO'd synthesized engine; scan shift through 18 cluster and 2 engine chains, 0 errors; idle ratio 8.6% (estimate), one colour 55.0%"
+release-cluster-eco,cd1623b,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_eco.toml --release (by make signoff-cluster-eco, after release-engine-eco-2): SIGNOFF FAIL cluster_eco, 29 checks pass (record 31 of 31 equal; levels, LVS, DRC, slack, IR 1.44% VDD / 1.48% VSS); frozen and goals fail on the two tool: rows, which a release does not allow open; power 717.8 mW (estimate); about 61 min"

@@ -105,11 +105,11 @@ What is open
   gave the same two refusals (runs ``try-frozen-def-v2`` and
   ``try-frozen-odb-v2``). ``flow/common/same_def.py`` stands in: the
   ECO'd cluster's DEF and the signed-off cluster's are the same layout.
-* The frozen levels were not signed off again on this machine. Their last
-  whole runs are those of the clean-checkout run ``make-signoff-v1``
-  (commit 4589a6a), which ended ``SIGNOFF PASS`` at both. The layouts
-  built here were not compared with that run's, which is no longer at
-  hand.
+* The frozen levels were signed off again after the tag, on the same
+  rebuilt layouts: ``SIGNOFF PASS engine`` (29 checks) and ``SIGNOFF PASS
+  cluster`` (30 checks), every figure equal to its row (runs
+  ``signoff-engine-v2`` and ``signoff-cluster-v2``, commit 788b2e5). The
+  own checks of the frozen levels were not repeated here.
 * No single ``make -k signoff`` from a clean checkout of the tag was run.
   The runs above cover the release's levels, one command at a time.
 * Design-review cases C7 (crosstalk on ``rst_n``, not analysed, since the

@@ -79,3 +79,5 @@ release-engine-eco-2,cd1623b,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"the sa
 flat-eco-v2,4671ecc,both ECO,flat timing,0.0289,,0.0089,,,,"make eco-checks-only on the release runs' netlists and parasitics (the ECO'd engine's from release-engine-eco-2, the top's from the ECO'd cluster's own release run): six sessions, misses none; TT setup +0.2116 ns, hold SS +0.0226, TT +0.0152, FF +0.0089 ns; core skew 71.9 / 75.6 / 82.8 ps at SS / TT / FF; the same figures as flat-eco-v1; 7 min 2 s with the own checks"
 checks-eco-v2,4671ecc,both ECO,own checks,,,,,,,"same make call: turnaround 26 cycles (16 runs pass); 0 unknown controls in the patched RTL and the ECO'd synthesized engine; scan shift through 18 cluster and 2 engine chains, 0 errors; idle ratio 8.6% (estimate), one colour 55.0%"
 release-cluster-eco,cd1623b,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_eco.toml --release (by make signoff-cluster-eco, after release-engine-eco-2): SIGNOFF FAIL cluster_eco, 29 checks pass (record 31 of 31 equal; levels, LVS, DRC, slack, IR 1.44% VDD / 1.48% VSS); frozen and goals fail on the two tool: rows, which a release does not allow open; power 717.8 mW (estimate); about 61 min"
+signoff-engine-v2,788b2e5,engine,sign-off,0.0475,,0.0086,,0,62146,"whole run on the layouts rebuilt on the replaced machine (make signoff-engine): SIGNOFF PASS engine, 29 checks, record 22 of 22 equal to the rows of make-signoff-v1; IR 0.63%; port skew 36.8 ps; power 89.22 mW (estimate); about 60 min"
+signoff-cluster-v2,788b2e5,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run after signoff-engine-v2 on the rebuilt layouts (make signoff-cluster): SIGNOFF PASS cluster, 30 checks (levels and record among them, record 24 of 24 equal to the rows of make-signoff-v1); about 71 min"

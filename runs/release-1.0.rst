@@ -109,7 +109,8 @@ What is open
   rebuilt layouts: ``SIGNOFF PASS engine`` (29 checks) and ``SIGNOFF PASS
   cluster`` (30 checks), every figure equal to its row (runs
   ``signoff-engine-v2`` and ``signoff-cluster-v2``, commit 788b2e5). The
-  own checks of the frozen levels were not repeated here.
+  own checks and flat timing of the frozen levels then passed with the
+  figures of ``flat-v1`` and ``checks-v1`` (run ``checks-v2``).
 * No single ``make -k signoff`` from a clean checkout of the tag was run.
   The runs above cover the release's levels, one command at a time.
 * Design-review cases C7 (crosstalk on ``rst_n``, not analysed, since the

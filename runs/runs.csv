@@ -81,3 +81,4 @@ checks-eco-v2,4671ecc,both ECO,own checks,,,,,,,"same make call: turnaround 26 c
 release-cluster-eco,cd1623b,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_eco.toml --release (by make signoff-cluster-eco, after release-engine-eco-2): SIGNOFF FAIL cluster_eco, 29 checks pass (record 31 of 31 equal; levels, LVS, DRC, slack, IR 1.44% VDD / 1.48% VSS); frozen and goals fail on the two tool: rows, which a release does not allow open; power 717.8 mW (estimate); about 61 min"
 signoff-engine-v2,788b2e5,engine,sign-off,0.0475,,0.0086,,0,62146,"whole run on the layouts rebuilt on the replaced machine (make signoff-engine): SIGNOFF PASS engine, 29 checks, record 22 of 22 equal to the rows of make-signoff-v1; IR 0.63%; port skew 36.8 ps; power 89.22 mW (estimate); about 60 min"
 signoff-cluster-v2,788b2e5,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run after signoff-engine-v2 on the rebuilt layouts (make signoff-cluster): SIGNOFF PASS cluster, 30 checks (levels and record among them, record 24 of 24 equal to the rows of make-signoff-v1); about 71 min"
+checks-v2,788b2e5,both,own checks,0.0315,,0.0086,,,,"make signoff-checks after signoff-cluster-v2, on its netlists and parasitics: flat timing at three corners misses none (setup +0.0315 ns SS, hold +0.0086 ns FF), core skew 82.7 ps; turnaround 26 cycles; 0 unknown controls; 0 scan-shift errors; idle ratio 7.6% (estimate); the same figures as flat-v1 and checks-v1"

@@ -11,7 +11,8 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-handoff: $(call handoff_files,ksap_engine) $(call handoff_files,ksap_cluster)
+handoff: $(call handoff_files,ksap_engine) $(call handoff_files,ksap_cluster) \
+	$(foreach level,ksap_engine ksap_cluster,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_sdc.check))
 
 $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_WORK)/engine $(HANDOFF_WORK)/cluster:
 	mkdir -p $@
@@ -27,13 +28,7 @@ $(HANDOFF_WORK)/cluster/final.odb: $(CLUSTER_HANDOFF_DB) FORCE | $(HANDOFF_WORK)
 	@test -f $(CLUSTER_HANDOFF_DB) -a -f $(CLUSTER_HANDOFF_DB:.odb=.def) || { echo "no $(CLUSTER_HANDOFF_DB) with its DEF"; exit 1; }
 	ln -sfn $(abspath $(CLUSTER_HANDOFF_DB)) $@
 
-# constraints of each mode, and those that the timing models are written from, without the ports' driving cell
-$(HANDOFF_DIR)/ksap_engine_%.sdc: constraints/engine_%.sdc | $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/ksap_cluster_%.sdc: constraints/cluster_%.sdc | $(HANDOFF_DIR)
-	cp $< $@
-
+# constraints that the timing models are written from, without the ports' driving cell
 $(HANDOFF_WORK)/%_model.sdc: constraints/%_func.sdc | $(HANDOFF_WORK)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -n set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
@@ -50,6 +45,29 @@ $(HANDOFF_DIR)/ksap_engine_%.lib $(HANDOFF_DIR)/ksap_engine_%.spef: flow/engine/
 		$(HANDOFF_WORK)/engine/6_1_final.odb $(HANDOFF_WORK)/engine_model.sdc | $(HANDOFF_DIR)
 	$(handoff_engine) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_SDC=$(HANDOFF_WORK)/engine_model.sdc \
 	$(call layout,$<,$(HANDOFF_WORK)/engine_timing_$*.log)
+
+# Each mode's constraints are written from a timing session of the final database with the project's constraints
+# read, so that they hold plain commands and source no file. The port delays' reference pin is found at the slow
+# corner with the hand-off parasitics.
+$(HANDOFF_DIR)/ksap_engine_%.sdc: flow/common/handoff_sdc.tcl constraints/engine_%.sdc $(HANDOFF_WORK)/engine/6_1_final.odb \
+		$(HANDOFF_DIR)/ksap_engine_slow.spef | $(HANDOFF_DIR)
+	$(handoff_engine) VIEW_LIBS="$(SLOW_LIBS)" VIEW_DB=$(HANDOFF_WORK)/engine/6_1_final.odb \
+	VIEW_SPEF=$(HANDOFF_DIR)/ksap_engine_slow.spef MODE_SDC=constraints/engine_$*.sdc HANDOFF_SDC=$@ \
+	$(call layout,$<,$(HANDOFF_WORK)/engine_sdc_$*.log)
+
+# Each is read back on the netlist, timing views and parasitics that a parent gets, and so is the project's own file;
+# the constraints written from both must equal the hand-off SDC.
+handoff_read_back = VIEW_LIBS="$(3)" VIEW_NETLIST=$(HANDOFF_DIR)/$(1).v VIEW_TOP=$(1) VIEW_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef \
+	READ_SDC=$(2) WRITTEN_SDC=$(4) $(call layout,flow/common/read_sdc_back.tcl,$(4:.sdc=.log))
+
+$(HANDOFF_WORK)/ksap_engine_%_sdc.check: flow/common/read_sdc_back.tcl flow/common/compare_sdc.py $(HANDOFF_DIR)/ksap_engine_%.sdc \
+		$(HANDOFF_DIR)/ksap_engine.v $(HANDOFF_DIR)/ksap_engine_slow.spef
+	$(handoff_engine) $(call handoff_read_back,ksap_engine,$(HANDOFF_DIR)/ksap_engine_$*.sdc,$(SLOW_LIBS),$(HANDOFF_WORK)/ksap_engine_$*_handoff_back.sdc)
+	$(handoff_engine) $(call handoff_read_back,ksap_engine,constraints/engine_$*.sdc,$(SLOW_LIBS),$(HANDOFF_WORK)/ksap_engine_$*_project_back.sdc)
+	python3 flow/common/compare_sdc.py --handoff $(HANDOFF_DIR)/ksap_engine_$*.sdc \
+	    --handoff-back $(HANDOFF_WORK)/ksap_engine_$*_handoff_back.sdc --project-back $(HANDOFF_WORK)/ksap_engine_$*_project_back.sdc > $@.part \
+	    || { cat $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
 
 # The fakeram macros have no layout in the kit, so their cells stay empty.
 $(HANDOFF_DIR)/ksap_engine.gds: $(HANDOFF_WORK)/engine/6_1_final.odb flow/common/gds.py | $(HANDOFF_DIR)
@@ -72,6 +90,20 @@ $(HANDOFF_DIR)/ksap_cluster_%.lib $(HANDOFF_DIR)/ksap_cluster_%.spef: flow/clust
 		$(HANDOFF_WORK)/cluster/final.odb $(HANDOFF_WORK)/cluster_model.sdc $(HANDOFF_DIR)/ksap_engine_%.lib | $(HANDOFF_DIR)
 	$(handoff_cluster) VIEW_CORNER=$* VIEW_LIBS="$(call handoff_cluster_libs,$*)" VIEW_SDC=$(HANDOFF_WORK)/cluster_model.sdc \
 	$(call layout,$<,$(HANDOFF_WORK)/cluster_timing_$*.log)
+
+$(HANDOFF_DIR)/ksap_cluster_%.sdc: flow/common/handoff_sdc.tcl constraints/cluster_%.sdc $(HANDOFF_WORK)/cluster/final.odb \
+		$(HANDOFF_DIR)/ksap_cluster_slow.spef | $(HANDOFF_DIR)
+	$(handoff_cluster) VIEW_LIBS="$(call handoff_cluster_libs,slow)" VIEW_SPEF=$(HANDOFF_DIR)/ksap_cluster_slow.spef \
+	MODE_SDC=constraints/cluster_$*.sdc HANDOFF_SDC=$@ $(call layout,$<,$(HANDOFF_WORK)/cluster_sdc_$*.log)
+
+$(HANDOFF_WORK)/ksap_cluster_%_sdc.check: flow/common/read_sdc_back.tcl flow/common/compare_sdc.py $(HANDOFF_DIR)/ksap_cluster_%.sdc \
+		$(HANDOFF_DIR)/ksap_cluster.v $(HANDOFF_DIR)/ksap_cluster_slow.spef
+	$(handoff_cluster) $(call handoff_read_back,ksap_cluster,$(HANDOFF_DIR)/ksap_cluster_$*.sdc,$(call handoff_cluster_libs,slow),$(HANDOFF_WORK)/ksap_cluster_$*_handoff_back.sdc)
+	$(handoff_cluster) $(call handoff_read_back,ksap_cluster,constraints/cluster_$*.sdc,$(call handoff_cluster_libs,slow),$(HANDOFF_WORK)/ksap_cluster_$*_project_back.sdc)
+	python3 flow/common/compare_sdc.py --handoff $(HANDOFF_DIR)/ksap_cluster_$*.sdc \
+	    --handoff-back $(HANDOFF_WORK)/ksap_cluster_$*_handoff_back.sdc --project-back $(HANDOFF_WORK)/ksap_cluster_$*_project_back.sdc > $@.part \
+	    || { cat $@.part; rm -f $@.part; exit 1; }
+	mv $@.part $@
 
 # The top is streamed with the engines left empty, and the engine's own GDS is then placed in them.
 $(HANDOFF_DIR)/ksap_cluster.gds: $(HANDOFF_WORK)/cluster/final.odb $(HANDOFF_DIR)/ksap_engine.gds \

@@ -578,5 +578,6 @@ model-test: model/ksap_model.sv tests/cases/model_selftest.sv
 .PHONY: model-test
 
 include flow/handoff.mk
+include flow/latency_probe.mk
 include flow/pictures.mk
 include eco/eco.mk

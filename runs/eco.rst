@@ -285,20 +285,25 @@ frozen, goals`` at 23:15 UTC (summary in
     ERROR goals        2 of 3 items passed, 0 s
             error eco_changed_pct: this run measured no figure cells_added; ...
 
-Cause: the configuration freezes the top against the signed-off cluster's
-final DEF, and the ECO'd cluster's DEF is that layout unchanged, since the
-ECO changes only what lies inside the engines. The command will not
-compare a layout with itself, and the goal of the changed share reads the
-counts that the frozen check would give. Pointing the start at the
-signed-off database instead failed too: the command's OpenROAD cannot read
-the layout tool's database (``incompatible database schema revision 0.139
-> 0.129``, run ``try-frozen-odb``). The two items stand in
-``signoff/pending`` as ``tool:`` rows. In their place,
-``flow/common/same_def.py`` finds the ECO'd cluster's DEF and the
-signed-off one the same layout (exit 0), so none of the top's 37,494
-instances changed; on a copy that still held the band fence it exits 1.
-The configuration was not changed to make the check pass. No whole run
-has been made since the rows were added, which would end ``SIGNOFF OPEN``.
+Cause: the configuration asked for a comparison of the top with itself.
+Its ``[frozen]`` table gave the signed-off cluster's final DEF as the start
+of a top that is that same DEF, copied by make, since the ECO changes only
+what lies inside the engines. The command's refusal is right, because
+there is nothing to compare, and the goal of the changed share reads the
+counts that the frozen check would give. These two items were first listed
+in ``signoff/pending`` as faults of the command (``tool:`` rows), and a
+start pointed at the signed-off database failed too (``incompatible
+database schema revision 0.139 > 0.129``, run ``try-frozen-odb``). That
+was wrong: the ECO is judged at ``engine_eco``, where the change was made,
+whose frozen check and changed-share goal pass (5.92% of the engine's
+instances changed). ``signoff/cluster_eco.toml`` now has neither the
+``[frozen]`` table nor the ``eco_changed_pct`` goal, with a comment that
+says why, and both rows are gone from ``signoff/pending`` (commit
+e85b1a9). ``flow/common/same_def.py`` stays as a build check, not a
+sign-off item: make uses it to tell whether a sign-off run's layout is the
+build's, and it finds the ECO'd cluster's DEF and the signed-off one the
+same layout (0 of the top's 37,494 instances changed; on a copy that still
+held the band fence it exits 1).
 
 Every other check passed: slack (+0.0146 ns setup, +0.0284 ns hold, as
 the frozen cluster), electrical, clocks (port skew 19.6 ps), IR drop
@@ -312,9 +317,10 @@ Flat timing over both ECO'd levels and the own checks are in run
 Open
 ----
 
-- The ECO'd cluster's frozen check and changed-share goal (above).
-- ``signoff run --release`` at both ECO levels and the tag v1.0 were not
-  made.
+- The ECO'd cluster's first configuration (above), corrected in commit
+  e85b1a9 and judged again in ``runs/release-1.0.1.rst``.
+- ``signoff run --release`` at both ECO levels and the tag v1.0 were made
+  later, in release 1.0 (``runs/release-1.0.rst``).
 - The changed register list is taken from the trial, where the equivalence
   checker confirmed it. ``eco_count.py`` found no other register whose next
   state differs, by random simulation.

@@ -11,6 +11,12 @@ compare the top's DEF with itself, and the top is unchanged by the ECO, so
 its frozen check and the goal that reads that check's counts cannot run.
 A release run allows nothing open.
 
+These two rows were wrong. The configuration asked the frozen check to
+compare the top with itself, and the ECO is judged at ``engine_eco``,
+where it was made. Commit e85b1a9 drops the ``[frozen]`` table and the
+goal from ``signoff/cluster_eco.toml`` and both rows, and release 1.0.1
+is judged with that configuration (``runs/release-1.0.1.rst``).
+
 What ran
 --------
 

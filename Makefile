@@ -579,5 +579,6 @@ model-test: model/ksap_model.sv tests/cases/model_selftest.sv
 
 include flow/handoff.mk
 include flow/latency_probe.mk
+include checks/rst_noise.mk
 include flow/pictures.mk
 include eco/eco.mk

@@ -92,9 +92,18 @@ C5     The specification put the result FIFO at the spine's   low       Load bit
        channel carries no result bit.
 C6     Port cells were asked for rows up to 3.24 um, above    low       Eleven rows, 0 to 2.70 um.                       repair stage of run
        the bottom margin's last row.                                                                                     cluster-channels
-C7     ``rst_n`` has stream neighbours one track away for     low       Open. The coupled glitch is estimated at under   not covered: neither the flow
-       30 um in the middle channel, and neither the flow nor            10% of VDD, and ``rst_n`` enters a two-stage     nor sign-off analyses noise
-       sign-off analyses crosstalk noise.                               synchronizer.
+C7     ``rst_n`` has stream neighbours one track away for     medium    Open. With every neighbour switching together    run rst-noise, which fails on
+       30 um in the middle channel, and neither the flow nor            at FF, the glitch at the top of the reset's      net960
+       sign-off analyses crosstalk noise.                               241 um climb in the middle channel (24.2 of
+                                                                        its 38.1 fF to load-stream wires, 6.6 fF from
+                                                                        one of them one track away for 54 um) is 438
+                                                                        mV in simulation, 57% of VDD, above the 368
+                                                                        mV threshold of the hold buffer it drives,
+                                                                        because the wire's 3.5 kohm outweighs the
+                                                                        driver's 0.5 kohm. The synchronizer's own
+                                                                        input sees at most 249 mV against its 382 mV
+                                                                        threshold. A shield on the climb or a
+                                                                        repeater half way up would close the case.
 C8     The comment on the top's hold margin counted block     low       The margin is stated for the top's own and       flat timing of run
        paths that the top's repair cannot reach.                        boundary paths, from the reference gap found.    flat-channels
 C9     The stream pins are not in bus order along the edge,   low       Open. The positions are given by the hand-off    hand-off LEF

@@ -83,3 +83,4 @@ signoff-engine-v2,788b2e5,engine,sign-off,0.0475,,0.0086,,0,62146,"whole run on 
 signoff-cluster-v2,788b2e5,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run after signoff-engine-v2 on the rebuilt layouts (make signoff-cluster): SIGNOFF PASS cluster, 30 checks (levels and record among them, record 24 of 24 equal to the rows of make-signoff-v1); about 71 min"
 checks-v2,788b2e5,both,own checks,0.0315,,0.0086,,,,"make signoff-checks after signoff-cluster-v2, on its netlists and parasitics: flat timing at three corners misses none (setup +0.0315 ns SS, hold +0.0086 ns FF), core skew 82.7 ps; turnaround 26 cycles; 0 unknown controls; 0 scan-shift errors; idle ratio 7.6% (estimate); the same figures as flat-v1 and checks-v1"
 latency-probe-signoff-rc,75d511a,cluster,timing model,,,,,,,"make latency-probe LATENCY_SPEF=build/signoff-cluster/parasitics/SS.spef on the signed-off top (signoff-cluster-v2's extraction), driving cell kept: clk 698.9 ps, pclk 102.2 ps, sign-off's figures; every clk register within 0.11 ps of sign-off, so the 33.5 ps left after the driving cell is the extraction (long tree wires as one resistor with the coupling at the far end); libraries, engine views, layout, sinks and derate moved the mean under 0.01 ps"
+rst-noise,3c1b949,cluster,noise estimate,,,,,,,"make check-rst-noise on signoff-cluster-v2's FF parasitics: every neighbour switching together, net960 (241 um climb in the middle channel, 24.2 of 38.1 fF coupling) glitches 438 mV simulated (450 mV falling) against the 368 mV threshold of its hold-buffer load, -70 mV of room; the synchronizer input net 226-249 mV against 382 mV; check FAIL; 1 min 18 s"

@@ -84,3 +84,13 @@ signoff-cluster-v2,788b2e5,cluster,sign-off,0.0146,,0.0284,,0,582675,"whole run 
 checks-v2,788b2e5,both,own checks,0.0315,,0.0086,,,,"make signoff-checks after signoff-cluster-v2, on its netlists and parasitics: flat timing at three corners misses none (setup +0.0315 ns SS, hold +0.0086 ns FF), core skew 82.7 ps; turnaround 26 cycles; 0 unknown controls; 0 scan-shift errors; idle ratio 7.6% (estimate); the same figures as flat-v1 and checks-v1"
 latency-probe-signoff-rc,75d511a,cluster,timing model,,,,,,,"make latency-probe LATENCY_SPEF=build/signoff-cluster/parasitics/SS.spef on the signed-off top (signoff-cluster-v2's extraction), driving cell kept: clk 698.9 ps, pclk 102.2 ps, sign-off's figures; every clk register within 0.11 ps of sign-off, so the 33.5 ps left after the driving cell is the extraction (long tree wires as one resistor with the coupling at the far end); libraries, engine views, layout, sinks and derate moved the mean under 0.01 ps"
 rst-noise,3c1b949,cluster,noise estimate,,,,,,,"make check-rst-noise on signoff-cluster-v2's FF parasitics: every neighbour switching together, net960 (241 um climb in the middle channel, 24.2 of 38.1 fF coupling) glitches 438 mV simulated (450 mV falling) against the 368 mV threshold of its hold-buffer load, -70 mV of room; the synchronizer input net 226-249 mV against 382 mV; check FAIL; 1 min 18 s"
+release-1.0.1,e85b1a9,all four,sign-off,0.0146,,0.0284,,0,582675,"make -k signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder, 06:24:17 to 10:36:26 UTC (4 h 12 min 9 s, peak 19.3 GB): layouts in 14 min 46 s, DEFs byte-identical to release 1.0's; SIGNOFF PASS engine (28 checks), cluster (29), engine_eco (29; 5.92% changed, frozen 0 changes) and cluster_eco (29; frozen N/A, no [frozen] table); every record check equal to its rows; lock N/A in the clone"
+release-1.0.1-engine,e85b1a9,engine,sign-off,0.0475,,0.0086,,0,62146,"in release-1.0.1: SIGNOFF PASS engine, 28 checks; IR 0.54% VDD / 0.63% VSS; port skew 36.8 ps; power 89.22 mW (estimate); 07:29 UTC"
+release-1.0.1-cluster,e85b1a9,cluster,sign-off,0.0146,,0.0284,,0,582675,"in release-1.0.1: SIGNOFF PASS cluster, 29 checks (levels among them); IR 1.43% VDD / 1.47% VSS; port skew 19.6 ps; clk 698.9 ps at SS; power 715.9 mW (estimate); 08:21 UTC"
+release-1.0.1-checks,e85b1a9,both,own checks,0.0315,,0.0086,,,,"in release-1.0.1, on the frozen levels: flat setup +0.0315 SS / +0.2117 TT, hold +0.0232 / +0.0155 / +0.0086 ns, misses none; skew 71.0 / 75.8 / 82.7 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 7.6% (estimate)"
+release-1.0.1-engine-eco,e85b1a9,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"in release-1.0.1: SIGNOFF PASS engine_eco, 29 checks; frozen 0 changes; 2,582 added, 62 removed, 5.92%; IR 0.54% VDD / 0.63% VSS; port skew 37.6 ps; power 89.45 mW (estimate); 09:21 UTC"
+release-1.0.1-cluster-eco,e85b1a9,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"in release-1.0.1: SIGNOFF PASS cluster_eco, 29 checks (levels, record 31 of 31); frozen N/A ('the configuration freezes nothing'); IR 1.44% VDD / 1.48% VSS; port skew 19.6 ps; power 717.8 mW (estimate); DRC on 1,167 of 5,832 windows; 10:28 UTC"
+release-1.0.1-eco-checks,e85b1a9,both ECO,own checks,0.0289,,0.0089,,,,"in release-1.0.1, on the ECO'd levels: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 71.9 / 75.6 / 82.8 ps; turnaround 26; 0 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate), one colour 55.0%"
+slvt-1.0.1,e85b1a9,engine,own check,,,,,,,"python3 checks/engine_slvt.py on the clone's final DEFs: ECO'd engine 9.16% SLVT (4,321 of 47,169), frozen 5.88% (2,625 of 44,649); limit 35%"
+lock-1.0.1,2ce267f,all four,sign-off checks,,,,,,,"signoff run --only lock on each of the four configurations in the working checkout: PASS at each"
+handoff-1.0.1,e85b1a9,both,hand-off,,,,,,,"make handoff on the build of release-1.0.1: 22 views in 4 min 26 s; the four SDCs written by write_sdc from the final databases, none sources a file, each read back on the hand-off netlist, slow views and SPEF equal line for line to the project's constraints read there (engine 1,656 lines a mode, cluster 1,967 func and 1,930 shift)"

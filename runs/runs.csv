@@ -94,3 +94,4 @@ release-1.0.1-eco-checks,e85b1a9,both ECO,own checks,0.0289,,0.0089,,,,"in relea
 slvt-1.0.1,e85b1a9,engine,own check,,,,,,,"python3 checks/engine_slvt.py on the clone's final DEFs: ECO'd engine 9.16% SLVT (4,321 of 47,169), frozen 5.88% (2,625 of 44,649); limit 35%"
 lock-1.0.1,2ce267f,all four,sign-off checks,,,,,,,"signoff run --only lock on each of the four configurations in the working checkout: PASS at each"
 handoff-1.0.1,e85b1a9,both,hand-off,,,,,,,"make handoff on the build of release-1.0.1: 22 views in 4 min 26 s; the four SDCs written by write_sdc from the final databases, none sources a file, each read back on the hand-off netlist, slow views and SPEF equal line for line to the project's constraints read there (engine 1,656 lines a mode, cluster 1,967 func and 1,930 shift)"
+ci-clone-1.0.1,a3a1a0a,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: pass, 17 min 38 s"

@@ -549,16 +549,29 @@ SIGNOFF_CLUSTER_OUT := build/signoff-cluster
 # all layouts first, so that a build that fails stops the run before any sign-off starts
 layouts: all
 
+# A level's run is made once its report exists, whatever its verdict, so that the levels and
+# checks that read it still run: an upper level's levels check judges the report below it. A
+# run that exits non-zero (FAIL or ERROR) leaves its exit status in OUT.status, and make signoff
+# fails at its end if any level has one. A run that leaves no report fails at once.
+signoff_level = rm -f $(2).status; signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) || { \
+	status=$$?; test -s $(2)/report.json || { echo "$(1): sign-off left no report (exit $$status)"; exit $$status; }; \
+	echo $$status > $(2).status; echo "$(1): sign-off exited $$status; the levels above it still run"; }
+SIGNOFF_LEVEL_OUTS := $(SIGNOFF_ENGINE_OUT) $(SIGNOFF_CLUSTER_OUT)
+
 signoff: layouts signoff-engine signoff-cluster signoff-checks
+	@failed=0; for out in $(SIGNOFF_LEVEL_OUTS); do \
+	    if test -e $$out.status; then echo "$$out: exit $$(cat $$out.status), not signed off"; failed=1; \
+	    elif ! test -s $$out/report.json; then echo "$$out: no report"; failed=1; fi; done; exit $$failed
 
 signoff-engine: engine-views
-	signoff run signoff/engine.toml --out $(SIGNOFF_ENGINE_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_level,engine,$(SIGNOFF_ENGINE_OUT))
 
 # The cluster's level check reads the engine's report, so the engine goes first where it has no report yet; an
 # existing report is not made again when the cluster alone is asked for.
 signoff-cluster: cluster-gds | $(if $(wildcard $(SIGNOFF_ENGINE_OUT)/report.json),,signoff-engine)
-	signoff run signoff/cluster.toml --out $(SIGNOFF_CLUSTER_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cluster,$(SIGNOFF_CLUSTER_OUT))
 
+# the own checks read the sign-off runs' netlists and parasitics, whatever their verdicts
 signoff-checks: | $(if $(wildcard $(SIGNOFF_CLUSTER_OUT)/report.json),,signoff-cluster)
 	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
 

@@ -196,14 +196,15 @@ SIGNOFF_CLUSTER_ECO_OUT := build/signoff-cluster-eco
 ECO_TIMING_OUT := build/eco-so-engine
 
 signoff-engine-eco: eco-views eco-gds
-	signoff run signoff/engine_eco.toml --out $(SIGNOFF_ENGINE_ECO_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_level,engine_eco,$(SIGNOFF_ENGINE_ECO_OUT))
 
 signoff-cluster-eco: eco-cluster | $(if $(wildcard $(SIGNOFF_ENGINE_ECO_OUT)/report.json),,signoff-engine-eco)
-	signoff run signoff/cluster_eco.toml --out $(SIGNOFF_CLUSTER_ECO_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cluster_eco,$(SIGNOFF_CLUSTER_ECO_OUT))
 
 # make signoff builds the ECO levels with the others, and signs them off after the frozen levels
 layouts: eco-views eco-gds eco-cluster
 signoff: signoff-engine-eco signoff-cluster-eco
+SIGNOFF_LEVEL_OUTS += $(SIGNOFF_ENGINE_ECO_OUT) $(SIGNOFF_CLUSTER_ECO_OUT)
 
 # Flat timing and core skew across the ECO'd levels, each by its sign-off run's netlist and
 # parasitics, the idle ratio of the ECO'd cluster from the patched sources' workload run, and the

@@ -425,7 +425,7 @@ $(ENGINE_BUILD)/3_4_detail_place.v: flow/engine/ci_checks.tcl $(ENGINE_BUILD)/3_
 	BUILD=$(ENGINE_BUILD) ENGINE_SDC=constraints/engine_func.sdc ENGINE_SHIFT_SDC=constraints/engine_shift.sdc \
 	$(call layout_checks,$<,$(ENGINE_BUILD)/ci_checks.log)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 ci-engine-early: $(ENGINE_BUILD)/3_4_detail_place.odb
 	time signoff run signoff/engine.toml --early $(ENGINE_BUILD)/3_4_detail_place.def --out $(CI_BUILD)/engine-early

@@ -11,7 +11,7 @@ EQUIV_THREADS ?= 8
 # (golden_x: dont_care).
 EQUIV_SCAN_OUTPUTS := scan_out
 
-engine-equiv: $(EQUIV_NETLIST) $(ENGINE_BUILD)/synth.v $(ENGINE_RTL) tools/eqcheck.mk tools/remove_ports.py
+engine-equiv: $(EQUIV_NETLIST) $(ENGINE_BUILD)/synth.v $(ENGINE_RTL) tools/equivalence.mk tools/remove_ports.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --top ksap_engine \

@@ -448,6 +448,7 @@ include tools/flat.mk
 
 FLAT_BUILD := build/flat
 IDLE_BUILD := build/idle
+FLAT_CLUSTER_BUILD ?= $(CLUSTER_BUILD)
 FLAT_CLUSTER_STAGE ?= $(CLUSTER_FINAL)
 FLAT_CLUSTER_SIGNOFF ?= build/signoff-cluster
 FLAT_ENGINE_SIGNOFF ?= build/signoff-engine
@@ -467,11 +468,11 @@ FLAT_TYPICAL_LIBS = $(ENGINE_TYPICAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_
 # from the level's own final stage and views.
 signoff_current = $(shell test -f $(1)/parasitics/SS.spef && python3 flow/common/same_def.py $(1)/layout/final.def $(2) && echo yes)
 ENGINE_FROM_SIGNOFF = $(call signoff_current,$(FLAT_ENGINE_SIGNOFF),$(FLAT_ENGINE_BUILD)/6_1_final.def)
-CLUSTER_FROM_SIGNOFF = $(call signoff_current,$(FLAT_CLUSTER_SIGNOFF),$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).def)
+CLUSTER_FROM_SIGNOFF = $(call signoff_current,$(FLAT_CLUSTER_SIGNOFF),$(FLAT_CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).def)
 FLAT_ENGINE_NETLIST = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/layout/final.v,$(FLAT_ENGINE_VIEWS)/ksap_engine.v)
-FLAT_CLUSTER_NETLIST = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/layout/final.v,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).v)
+FLAT_CLUSTER_NETLIST = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/layout/final.v,$(FLAT_CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).v)
 engine_spef = $(if $(ENGINE_FROM_SIGNOFF),$(FLAT_ENGINE_SIGNOFF)/parasitics/$(2).spef,$(FLAT_ENGINE_VIEWS)/ksap_engine_$(1).spef)
-cluster_spef = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/parasitics/$(2).spef,$(CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).spef)
+cluster_spef = $(if $(CLUSTER_FROM_SIGNOFF),$(FLAT_CLUSTER_SIGNOFF)/parasitics/$(2).spef,$(FLAT_CLUSTER_BUILD)/$(FLAT_CLUSTER_STAGE).spef)
 
 flat_settings = FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_TYPICAL_LIBS="$(FLAT_TYPICAL_LIBS)" \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
@@ -595,3 +596,4 @@ include flow/latency_probe.mk
 include checks/rst_noise.mk
 include flow/pictures.mk
 include eco/eco.mk
+include eco/reset.mk

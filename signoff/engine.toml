@@ -1,6 +1,13 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
+# Each gate-level run of the final netlist places it in all eight engines of the cluster
+# bench. Under the command's own load such a run simulates 230 to 340 ns of bench time a
+# second, so the random test with eight iterations (489 us) takes about 35 minutes, beyond
+# the command's 20-minute time-out for one run. Four times that time-out, 80 minutes,
+# leaves more than a factor of two over the slowest run.
+patience = 4
+
 [files]
 synth = "build/engine/synth.v"
 def = "build/engine/6_1_final.def"

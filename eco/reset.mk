@@ -87,3 +87,14 @@ reset-eco-picture: flow/cluster_reset_eco/climb_picture.py $(RESET_ECO_BUILD)/fi
 	    --area 532.5 185 546.5 215 --um-per-pixel 0.025 --out runs/cluster-reset-climb.png
 
 .PHONY: reset-eco-checks reset-eco-picture
+
+# the reset path's slack and slews before and after, on the flow's own extraction of each layout
+reset-eco-timing: flow/cluster_reset_eco/reset_timing.tcl $(RESET_ECO_BUILD)/3_final.odb
+	rm -f $(RESET_ECO_BUILD)/timing_signed_off.txt $(RESET_ECO_BUILD)/timing_eco.txt
+	TIMING_DB=$(RESET_ECO_START) TIMING_SPEF=$(RESET_ECO_START:.odb=.spef) TIMING_OUT=$(RESET_ECO_BUILD)/timing_signed_off.txt \
+	    $(call reset_eco_layout,$<,$(RESET_ECO_BUILD)/timing_signed_off.log)
+	TIMING_DB=$(RESET_ECO_BUILD)/3_final.odb TIMING_SPEF=$(RESET_ECO_BUILD)/3_final.spef TIMING_OUT=$(RESET_ECO_BUILD)/timing_eco.txt \
+	    $(call reset_eco_layout,$<,$(RESET_ECO_BUILD)/timing_eco.log)
+	grep -h "slack\|rebuffer960/Y\|load_slew23815/A" $(RESET_ECO_BUILD)/timing_signed_off.txt $(RESET_ECO_BUILD)/timing_eco.txt
+
+.PHONY: reset-eco-timing

@@ -9,6 +9,7 @@ import re
 import sys
 
 from def_wires import Layout, VERTICAL, fail
+from climb_picture import straps
 
 LAYERS = ["M4", "M5", "M6", "M7"]
 
@@ -81,6 +82,8 @@ def main():
     parser.add_argument("--repeaters", default=r"(BUF|HB)\w+")
     parser.add_argument("--stream", default=r"(ld_|st_|climb)", help="names of the stream nets")
     parser.add_argument("--min-um", type=float, default=2.0, help="wires shorter than this are not listed")
+    parser.add_argument("--channel", nargs=2, default=["u_engine1", "u_engine2"], help="engines on either side")
+    parser.add_argument("--engine-size", nargs=2, type=float, default=[259.2, 239.76], help="engine outline in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -157,6 +160,30 @@ def main():
                         stream.add(c)
             bins.append(f"{100 * len(used) / tracks:.0f}/{100 * len(stream) / tracks:.0f}")
         say(f"  {net} {layer} {where}: {tracks} tracks; used/stream % per bin: {' '.join(bins)}")
+    say("")
+    say("middle channel between " + " and ".join(args.channel) + ", by height: tracks, tracks under a supply strap, "
+        "tracks with a wire, and free lanes (a free track with two free tracks on each side)")
+    left = layout.cells[args.channel[0]]
+    right = layout.cells[args.channel[1]]
+    width = int(args.engine_size[0] * unit)
+    height = int(args.engine_size[1] * unit)
+    x_low, x_high = left[1] + width, right[1]
+    y_low, y_high = max(left[2], right[2]), min(left[2], right[2]) + height
+    say(f"  x {x_low / unit:.3f} to {x_high / unit:.3f} um, y {y_low / unit:.3f} to {y_high / unit:.3f} um")
+    for layer in ("M5", "M7"):
+        pitch = layout.pitch(layer)
+        start = layout.tracks[layer]["X"][0]
+        first = start + -(-(x_low - start) // pitch) * pitch
+        columns = list(range(first, x_high, pitch))
+        boxes = [b for b in straps(args.def_file, layer) if b[2] > x_low and b[0] < x_high]
+        rows = []
+        for y in range(y_low + 5 * unit, y_high, 20 * unit):
+            strap = {c for c in columns if any(b[0] - pitch / 2 < c < b[2] + pitch / 2 and b[1] <= y <= b[3] for b in boxes)}
+            wired = {c for c, overlap, other in index.near(layer, (x_low + x_high) // 2, y, y + 1, (x_high - x_low) // 2)}
+            taken = strap | wired
+            lanes = [c for c in columns if all(c + k * pitch not in taken for k in range(-2, 3))]
+            rows.append((y, len(columns), len(strap), len(wired & set(columns)), len(lanes)))
+        say(f"  {layer}: " + "; ".join(f"y {y / unit:.0f}: {n} tracks, {s} strap, {w} wired, {f} lanes" for y, n, s, w, f in rows))
     text = "\n".join(lines) + "\n"
     open(args.out, "w").write(text)
     print(text)

@@ -2,11 +2,12 @@ include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
 # Each gate-level run of the final netlist places it in all eight engines of the cluster
-# bench. Under the command's own load such a run simulates 230 to 340 ns of bench time a
-# second, so the random test with eight iterations (489 us) takes about 35 minutes, beyond
-# the command's 20-minute time-out for one run. Four times that time-out, 80 minutes,
-# leaves more than a factor of two over the slowest run.
-patience = 4
+# bench. Timed in the ECO'd engine's sign-off with the cluster's running beside it (run
+# gatesim-patience), the 48 runs of the final netlist took 208 to 2,184 s, and the four of
+# the eight-iteration random test (489 us of bench time) 1,726 to 2,184 s, beyond the
+# command's 20-minute time-out for one run. Five times that time-out, 100 minutes, is 2.7
+# times the slowest run.
+patience = 5
 
 [files]
 synth = "build/engine/synth.v"

@@ -461,6 +461,97 @@ def simulate(args, spef, net, driver, receiver, slews, quiet, supply, temperatur
     return supply - level if direction == "fall" else level
 
 
+def simulate_path(args, spef, chain, drivers, receivers, slews, quiet, supply, temperature, span, direction):
+    # the whole path at once: every net's RC network, the repeaters between them as transistors, the pin's
+    # driving cell held, and every aggressor of every net a stiff ramp from 50 ps; the peak at each receiver
+    names = {}
+
+    def node(net, token):
+        return names.setdefault((net, spef.node(token)), f"n{len(names)}")
+
+    lines = []
+    aggressors = {}
+    for net in chain:
+        total, ground, coupling, wires = spef.elements(net)
+        for a, b, ohm in wires:
+            lines.append(f"r{len(lines)} {node(net, a)} {node(net, b)} {max(ohm, 1e-3)}")
+        for a, capacitance in ground:
+            lines.append(f"c{len(lines)} {node(net, a)} 0 {capacitance}f")
+        for a, other, capacitance in coupling:
+            if other in quiet:
+                lines.append(f"c{len(lines)} {node(net, a)} 0 {capacitance}f")
+                continue
+            aggressors.setdefault(other, f"a{len(aggressors)}")
+            lines.append(f"c{len(lines)} {node(net, a)} {aggressors[other]} {capacitance}f")
+    high, low = (supply, 0) if direction == "fall" else (0, supply)
+    column = 1 if direction == "fall" else 0
+    for other, label in aggressors.items():
+        ramp = slews[other][column] / span
+        lines.append(f"v{label} {label} 0 pwl(0 {high} 50p {high} {50 + ramp}p {low})")
+
+    cells = sorted({drivers[net] for net in chain} | {receivers[net][1] for net in chain})
+    subckts = {}
+    for cell in cells:
+        subckts[cell] = transistors(args, cell)
+    instances = []
+    sources = {}
+    for net in chain:
+        source = [pin for kind, pin, way, _ in spef.conn[net] if (kind == "*I" and way == "O") or (kind == "*P" and way == "I")]
+        if len(source) != 1:
+            fail(f"net {net}: no single driver pin in its parasitics")
+        sources[net] = node(net, source[0])
+    hold = supply if direction == "fall" else 0
+    first = chain[0]
+    ports, _ = subckts[drivers[first]]
+    instances.append(instance("xpin", drivers[first], ports, {"VDD": "vdd", "VSS": "0", "A": "hold", "Y": sources[first]}))
+    probes = []
+    for index, net in enumerate(chain):
+        pin_token, cell = receivers[net]
+        ports, _ = subckts[cell]
+        probe = node(net, pin_token)
+        probes.append((net, cell, probe))
+        if index + 1 < len(chain):
+            instances.append(instance(f"x{index}", cell, ports,
+                                      {"VDD": "vdd", "VSS": "0", "A": probe, "Y": sources[chain[index + 1]]}))
+        else:
+            pin, _, held = receiver_pins(cell)
+            instances.append(instance(f"x{index}", cell, ports, {"VDD": "vdd", "VSS": "0", pin: probe, "*": "open",
+                                                                  **{name: "0" for name in held}}))
+    body = "\n".join([subckt for _, subckt in subckts.values()] + [
+        f".temp {temperature}", f"vdd vdd 0 {supply}", f"vhold hold 0 {hold}", *instances, *lines,
+        ".tran 0.1p 1500p"])
+    kind = "min" if direction == "fall" else "max"
+    measure = "\n".join(f"meas tran p{index} {kind} v({probe}) from=40p to=1500p" for index, (_, _, probe) in enumerate(probes))
+    deck = f"""* whole path {direction}
+.control
+pre_osdi {args.osdi}
+.endc
+.include {args.models}
+{body}
+.control
+run
+{measure}
+.endc
+.end
+"""
+    with tempfile.TemporaryDirectory() as work:
+        path = os.path.join(work, "deck.sp")
+        with open(path, "w") as file:
+            file.write(deck)
+        try:
+            run = subprocess.run(["ngspice", "-b", path], capture_output=True, text=True, timeout=900, cwd=work)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"circuit simulation of the whole path did not finish: {error}")
+    peaks = []
+    for index, (net, cell, _) in enumerate(probes):
+        found = re.search(rf"^p{index}\s*=\s*([-\d.eE+]+)", run.stdout, re.M)
+        if run.returncode != 0 or not found:
+            fail(f"circuit simulation of the whole path gave no peak at {net}: {(run.stdout + run.stderr)[-400:]}")
+        level = float(found.group(1))
+        peaks.append((net, cell, supply - level if direction == "fall" else level))
+    return peaks
+
+
 def glitch(supply, coupling, slews, resistance, total, span, direction):
     # driven victim, every aggressor ramping the same way with its own fastest edge and the peaks aligned
     column = 1 if direction == "fall" else 0
@@ -635,12 +726,29 @@ def main():
                 worst = (room - peak, net, edge, driven, wired, simulated, undriven, receivers[net][1], room)
     room, net, edge, driven, wired, simulated, undriven, cell, allowed = worst
     print()
+
+    # the whole path, every aggressor of every net switching together
+    print(f"{'whole path':<14} {'receiver':<20} {'high-going mV':>14} {'low-going mV':>13} {'room mV':>8}")
+    span = resistance[drivers[chain[0]]][2]
+    rising = simulate_path(args, spef, chain, drivers, receivers, slews, quiet, supply, temperature, span, "rise")
+    falling = simulate_path(args, spef, chain, drivers, receivers, slews, quiet, supply, temperature, span, "fall")
+    path_room = None
+    for (stage, receiver, high), (_, _, low) in zip(rising, falling):
+        level = thresholds[receiver]
+        margin = min(level - high, supply - level - low)
+        path_room = margin if path_room is None else min(path_room, margin)
+        print(f"{stage:<14} {receiver:<20} {high * 1e3:14.1f} {low * 1e3:13.1f} {margin * 1e3:8.1f}")
+    print(f"whole path: {rising[-1][2] * 1e3:.1f} mV high-going and {falling[-1][2] * 1e3:.1f} mV low-going at "
+          f"{sync}/{args.sync_pin}, least room {path_room * 1e3:.1f} mV")
+    print()
     print(f"least room: {net}, {edge}-going glitch, driven estimate {driven * 1e3:.1f} mV ({driven / supply:.1%} of VDD), "
           f"with wire resistance {wired * 1e3:.1f} mV ({wired / supply:.1%}), simulated {simulated * 1e3:.1f} mV "
           f"({simulated / supply:.1%}), undriven bound {undriven * 1e3:.1f} mV ({undriven / supply:.1%}). "
           f"{cell} switches {allowed * 1e3:.1f} mV away, {room * 1e3:.1f} mV of room")
     if room <= 0:
         fail(f"the glitch on {net} reaches the threshold of {cell}")
+    if path_room <= 0:
+        fail("in the whole path's simulation a glitch reaches a receiver's threshold")
     print("rst_noise: PASS")
 
 

@@ -79,6 +79,12 @@ reset-eco-checks: | $(if $(wildcard $(SIGNOFF_RESET_ECO_OUT)/report.json),,signo
 	$(MAKE) check-rst-noise RST_NOISE_LAYOUT=$(SIGNOFF_RESET_ECO_OUT) RST_NOISE_BUILD=$(RESET_ECO_CHECK_BUILD) \
 	    ENGINE_VIEWS=$(ECO_VIEW_DIR)
 
+# the same, on the sign-off run as it stands, without starting it
+reset-eco-checks-only: | eco-source $(SRAM_MODELS)
+	$(MAKE) -k target-checks check-flat-timing check-idle-ratio $(reset_eco_check_settings)
+	$(MAKE) check-rst-noise RST_NOISE_LAYOUT=$(SIGNOFF_RESET_ECO_OUT) RST_NOISE_BUILD=$(RESET_ECO_CHECK_BUILD) \
+	    ENGINE_VIEWS=$(ECO_VIEW_DIR)
+
 signoff: reset-eco-checks
 
 # before and after of the climb's worst stretch, from the signed-off and the ECO'd DEF
@@ -86,7 +92,7 @@ reset-eco-picture: flow/cluster_reset_eco/climb_picture.py $(RESET_ECO_BUILD)/fi
 	python3 $< --before $(CLUSTER_BUILD)/final.def --after $(RESET_ECO_BUILD)/final.def --net net960 \
 	    --area 532.5 185 546.5 215 --um-per-pixel 0.025 --out runs/cluster-reset-climb.png
 
-.PHONY: reset-eco-checks reset-eco-picture
+.PHONY: reset-eco-checks reset-eco-checks-only reset-eco-picture
 
 # the reset path's slack and slews before and after, on the flow's own extraction of each layout
 reset-eco-timing: flow/cluster_reset_eco/reset_timing.tcl $(RESET_ECO_BUILD)/3_final.odb

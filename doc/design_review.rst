@@ -92,18 +92,17 @@ C5     The specification put the result FIFO at the spine's   low       Load bit
        channel carries no result bit.
 C6     Port cells were asked for rows up to 3.24 um, above    low       Eleven rows, 0 to 2.70 um.                       repair stage of run
        the bottom margin's last row.                                                                                     cluster-channels
-C7     ``rst_n`` has stream neighbours one track away for     medium    Open. With every neighbour switching together    run rst-noise, which fails on
-       30 um in the middle channel, and neither the flow nor            at FF, the glitch at the top of the reset's      net960
-       sign-off analyses crosstalk noise.                               241 um climb in the middle channel (24.2 of
-                                                                        its 38.1 fF to load-stream wires, 6.6 fF from
-                                                                        one of them one track away for 54 um) is 438
-                                                                        mV in simulation, 57% of VDD, above the 368
-                                                                        mV threshold of the hold buffer it drives,
-                                                                        because the wire's 3.5 kohm outweighs the
-                                                                        driver's 0.5 kohm. The synchronizer's own
-                                                                        input sees at most 249 mV against its 382 mV
-                                                                        threshold. A shield on the climb or a
-                                                                        repeater half way up would close the case.
+C7     ``rst_n`` has stream neighbours one track away for 30  medium    Fixed on the reset ECO's top, which release 1.1  runs rst-noise (fails on
+       um in the middle channel, and neither the flow nor               is to ship; open on release 1.0.1. There, with   net960) and
+       sign-off analyses crosstalk noise.                               every neighbour switching together at FF, the    signoff-cluster-reset-eco,
+                                                                        climb's glitch (24.2 of its 38.1 fF coupled to   whose check passes;
+                                                                        load-stream wires) is 438 mV against the 368 mV  runs/reset-eco.rst
+                                                                        threshold of the hold buffer it drives. The
+                                                                        metal-only ECO routes the climb again with two
+                                                                        free tracks on each side: coupling 7.4 fF,
+                                                                        glitch 155 mV, least room on the path 114.7 mV
+                                                                        (net10844), and 225.6 mV at the synchronizer's
+                                                                        input in a simulation of the whole path.
 C8     The comment on the top's hold margin counted block     low       The margin is stated for the top's own and       flat timing of run
        paths that the top's repair cannot reach.                        boundary paths, from the reference gap found.    flat-channels
 C9     The stream pins are not in bus order along the edge,   low       Open. The positions are given by the hand-off    hand-off LEF

@@ -95,3 +95,9 @@ slvt-1.0.1,e85b1a9,engine,own check,,,,,,,"python3 checks/engine_slvt.py on the 
 lock-1.0.1,2ce267f,all four,sign-off checks,,,,,,,"signoff run --only lock on each of the four configurations in the working checkout: PASS at each"
 handoff-1.0.1,e85b1a9,both,hand-off,,,,,,,"make handoff on the build of release-1.0.1: 22 views in 4 min 26 s; the four SDCs written by write_sdc from the final databases, none sources a file, each read back on the hand-off netlist, slow views and SPEF equal line for line to the project's constraints read there (engine 1,656 lines a mode, cluster 1,967 func and 1,930 shift)"
 ci-clone-1.0.1,a3a1a0a,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME: pass, 17 min 38 s"
+gatesim-timeout,88f0d95,engine ECO,sign-off,0.0502,,0.0089,,,,"make signoff-engine-eco on this machine: SIGNOFF FAIL engine_eco, 29 passed, gatesim 15 of 24 in 3812 s: the final netlist's random tests with 8 iterations and with 2 solves gave no verdict within the 20-minute time-out, as on the second machine"
+gatesim-patience,bfc5546,engine ECO,sign-off,0.0502,,0.0089,,,,"make signoff-engine-eco with patience = 4, the new level's sign-off beside it for 40 min: SIGNOFF PASS engine_eco, 30 checks, 87 min 27 s; gatesim 24 of 24 in 5093 s; slowest final-netlist run 2184 s (random, 8 iterations), synthesized 570 s; patience then set to 5"
+reset-eco-route,b25e820,cluster reset ECO,ECO route,,,,,0,,"make reset-eco: every other net held as special wiring, net960 routed alone with rule reset_quiet (spacing x4 on M4-M7) on M6-M7: 0 violations, 240 um M7 and 19 um M6; spliced DEF differs from the signed-off one in the rule section and net960 only; check_drc 0 markers; flow extraction: net960 coupling 20.1 to 7.0 fF"
+signoff-cluster-reset-eco,b25e820,cluster reset ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_reset_eco.toml: 30 passed, failed only record (no row yet in runs/signoff.csv); frozen 12 of 12, nets_rerouted 1, no cell added, removed, resized or moved; IR 1.44% VDD / 1.48% VSS; port skew 19.6 ps; 0 slew pins over 0.32 ns"
+rst-noise-reset-eco,321ce63,cluster reset ECO,own check,,,,,,,"make check-rst-noise on run signoff-cluster-reset-eco's FF parasitics: PASS; net960 coupling 24.17 to 7.43 fF, glitch 450 to 155 mV, room -70.3 to +218.9 mV; least room 114.7 mV on net10844; whole path simulated: 225.6 / 248.9 mV at the synchronizer's D"
+checks-reset-eco,321ce63,both ECO + reset ECO top,own checks,0.0289,,0.0089,,,,"make reset-eco-checks-only on runs signoff-cluster-reset-eco and gatesim-patience: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 82.8 ps FF; turnaround 26; 0 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate)"

@@ -102,3 +102,4 @@ signoff-cluster-reset-eco,b25e820,cluster reset ECO,sign-off,0.0146,,0.0284,,0,5
 rst-noise-reset-eco,321ce63,cluster reset ECO,own check,,,,,,,"make check-rst-noise on run signoff-cluster-reset-eco's FF parasitics: PASS; net960 coupling 24.17 to 7.43 fF, glitch 450 to 155 mV, room -70.3 to +218.9 mV; least room 114.7 mV on net10844; whole path simulated: 225.6 / 248.9 mV at the synchronizer's D"
 checks-reset-eco,321ce63,both ECO + reset ECO top,own checks,0.0289,,0.0089,,,,"make reset-eco-checks-only on runs signoff-cluster-reset-eco and gatesim-patience: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 82.8 ps FF; turnaround 26; 0 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate)"
 handoff-reset-eco,f2fa70d,both,hand-off,,,,,,,"make handoff with the cluster's views from the reset ECO's top (build/cluster-reset-eco/3_final.odb) and the ECO'd engine: 22 views in 7 min 55 s beside a sign-off run; each SDC read back equal to the project's constraints (engine 1,656 commands a mode, cluster 1,967 func and 1,930 shift, as in handoff-1.0.1)"
+ci-clone-reset-eco,b88759e,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside a sign-off run: pass, 20 min 45 s"

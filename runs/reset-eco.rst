@@ -90,8 +90,14 @@ resized or moved; the goal ``reset_eco_nets`` (at most 1) passed;
 ``levels`` read the ECO'd engine's ``SIGNOFF PASS`` (run
 ``gatesim-patience``). Setup +0.0146 ns and hold +0.0284 ns, port skew
 19.6 ps, IR drop 1.44% VDD and 1.48% VSS, and 0 pins over the 0.32 ns
-slew limit: the same figures as the ECO'd cluster of release 1.0.1. The
-run with ``--record`` that adds the row is recorded in the README.
+slew limit: the same figures as the ECO'd cluster of release 1.0.1
+(``runs/signoff-cluster-reset-eco/first-run.txt``). The same command with
+``--record`` (run ``signoff-cluster-reset-eco-record``, commit b88759e, 1
+h 15 min alone) wrote the level's 30 figures to ``runs/signoff.csv`` and
+ended ``SIGNOFF PASS cluster_reset_eco``, 30 checks passed, with the
+same slacks, IR drop, skew and ``nets_rerouted``
+(``runs/signoff-cluster-reset-eco/record.txt``). The new level is signed
+off on this machine; the clean-checkout release run is still to come.
 
 ``make check-rst-noise`` on that run's FF parasitics, with the check's
 assumptions unchanged (every neighbour switching together, FF, stiff

@@ -103,3 +103,4 @@ rst-noise-reset-eco,321ce63,cluster reset ECO,own check,,,,,,,"make check-rst-no
 checks-reset-eco,321ce63,both ECO + reset ECO top,own checks,0.0289,,0.0089,,,,"make reset-eco-checks-only on runs signoff-cluster-reset-eco and gatesim-patience: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 82.8 ps FF; turnaround 26; 0 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate)"
 handoff-reset-eco,f2fa70d,both,hand-off,,,,,,,"make handoff with the cluster's views from the reset ECO's top (build/cluster-reset-eco/3_final.odb) and the ECO'd engine: 22 views in 7 min 55 s beside a sign-off run; each SDC read back equal to the project's constraints (engine 1,656 commands a mode, cluster 1,967 func and 1,930 shift, as in handoff-1.0.1)"
 ci-clone-reset-eco,b88759e,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside a sign-off run: pass, 20 min 45 s"
+signoff-cluster-reset-eco-record,b88759e,cluster reset ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_reset_eco.toml --record, alone, 75 min 22 s: SIGNOFF PASS cluster_reset_eco, 30 passed; 30 figures written to runs/signoff.csv; the same slacks, IR drop 1.48%, port skew 19.6 ps and nets_rerouted 1 as the first run"

@@ -50,6 +50,36 @@ cluster_eco,setup_slack_ns,0.014562
 cluster_eco,synth_cells,11635
 cluster_eco,timed_endpoints,26459
 cluster_eco,wire_length_um,879941
+cluster_reset_eco,bench_colour_end_ns,115519
+cluster_reset_eco,bench_colour_start_ns,63884
+cluster_reset_eco,bench_idle_end_ns,63833
+cluster_reset_eco,bench_idle_start_ns,58833
+cluster_reset_eco,bench_iteration_cycles,41308
+cluster_reset_eco,bench_lanes,1
+cluster_reset_eco,bench_rounding_beside_tie_negative,9431
+cluster_reset_eco,bench_rounding_carries_at_127,418
+cluster_reset_eco,bench_rounding_carries_raised,102
+cluster_reset_eco,bench_rounding_ties_even_negative,5217
+cluster_reset_eco,bench_rounding_ties_even_positive,5709
+cluster_reset_eco,bench_rounding_ties_odd_negative,5036
+cluster_reset_eco,bench_rounding_ties_odd_positive,5769
+cluster_reset_eco,bench_solve_end_ns,58769
+cluster_reset_eco,bench_solve_start_ns,7134
+cluster_reset_eco,cell_area_um2,4500.88
+cluster_reset_eco,core_area_um2,582675
+cluster_reset_eco,die_area_um2,582675
+cluster_reset_eco,excepted_endpoints,464
+cluster_reset_eco,exceptions,18
+cluster_reset_eco,hold_slack_ns,0.028354
+cluster_reset_eco,iteration_ratio,0.959848
+cluster_reset_eco,max_delays_ns,1.25
+cluster_reset_eco,period_ns,1.25
+cluster_reset_eco,power_mw,717.755
+cluster_reset_eco,reset_eco_nets,1
+cluster_reset_eco,setup_slack_ns,0.014572
+cluster_reset_eco,synth_cells,11635
+cluster_reset_eco,timed_endpoints,26459
+cluster_reset_eco,wire_length_um,879958
 engine,bench_colour_end_ns,115519
 engine,bench_colour_start_ns,63884
 engine,bench_idle_end_ns,63833

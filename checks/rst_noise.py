@@ -745,10 +745,14 @@ def main():
           f"with wire resistance {wired * 1e3:.1f} mV ({wired / supply:.1%}), simulated {simulated * 1e3:.1f} mV "
           f"({simulated / supply:.1%}), undriven bound {undriven * 1e3:.1f} mV ({undriven / supply:.1%}). "
           f"{cell} switches {allowed * 1e3:.1f} mV away, {room * 1e3:.1f} mV of room")
+    # both findings are given where both fail
+    failures = []
     if room <= 0:
-        fail(f"the glitch on {net} reaches the threshold of {cell}")
+        failures.append(f"the glitch on {net} reaches the threshold of {cell}")
     if path_room <= 0:
-        fail("in the whole path's simulation a glitch reaches a receiver's threshold")
+        failures.append("in the whole path's simulation a glitch reaches a receiver's threshold")
+    if failures:
+        fail("; ".join(failures))
     print("rst_noise: PASS")
 
 

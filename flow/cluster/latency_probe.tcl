@@ -1,8 +1,10 @@
 source flow/common/setup.tcl
 source flow/cluster/settings.tcl
 
-# The model session's libraries and database at SS, but with the functional constraints as they
-# stand, so that the clock ports keep their driving cell as in sign-off.
+# The model session's libraries and database at one corner (LATENCY_CORNER: slow, typical or fast), but
+# with the functional constraints as they stand, so that the clock ports keep their driving cell as in
+# sign-off.
+set corner $::env(LATENCY_CORNER)
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
@@ -18,12 +20,12 @@ set_propagated_clock [all_clocks]
 if {$::env(LATENCY_SPEF) ne ""} {
     set spef $::env(LATENCY_SPEF)
 } else {
-    set spef $build/${design}_slow.spef
+    set spef $build/${design}_$corner.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
 }
 read_spef $spef
 
 foreach clock {clk pclk} {
-    puts "latency_${clock}_slow_ps [format %.1f [mean_clock_arrival $clock]]"
+    puts "latency_${clock}_${corner}_ps [format %.1f [mean_clock_arrival $clock]]"
 }

@@ -106,3 +106,4 @@ ci-clone-reset-eco,b88759e,both,CI,,,,,,,".ci/run in a fresh clone with an empty
 signoff-cluster-reset-eco-record,b88759e,cluster reset ECO,sign-off,0.0146,,0.0284,,0,582675,"signoff run signoff/cluster_reset_eco.toml --record, alone, 75 min 22 s: SIGNOFF PASS cluster_reset_eco, 30 passed; 30 figures written to runs/signoff.csv; the same slacks, IR drop 1.48%, port skew 19.6 ps and nets_rerouted 1 as the first run"
 rst-noise-bad,8b610ac,cluster reset ECO,check,,,,,,,"make check-rst-noise-bad on the reset ECO's sign-off SPEF (run signoff-cluster-reset-eco-record) with net13636's couplings x3: the check fails with both findings, net13636 -51.5 mV and the whole path 412.7 / 439.7 mV at the synchronizer's D (-51.8 mV); the same check on the unchanged SPEF passes with 114.7 mV (net10844) as before"
 latency-corners,51f53d2,cluster reset ECO,analysis,,,,,,,"make latency-probe at slow, typical and fast on the hand-off views of the reset ECO's top: clk 665.3 / 525.3 / 448.9 ps on the session's extraction and 698.9 / 557.5 / 480.5 ps on sign-off's SPEF (sign-off's figures); pclk within 0.8 ps; gap 33.6 / 32.2 / 31.6 ps"
+hook-layers,8036ad9,cluster,layout,,,,,,,"cluster top rebuilt from synthesis in build/cluster-hookcheck with the layers of the stream and scan nets set through the layout hook keep_nets_on_layers (tools/layout_hooks.tcl) instead of the router's command in flow/cluster/queries.tcl: final.def byte-identical to build/cluster/final.def (md5 d5582f43...), 216 scan and 3,308 stream nets held as before; 31 min 55 s beside a sign-off run, 4.0 GB"

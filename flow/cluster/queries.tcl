@@ -94,7 +94,7 @@ proc keep_long_nets_high {ports layers} {
             lappend names [$net getName]
         }
     }
-    set_net_routing -layers $layers [get_nets $names]
+    keep_nets_on_layers $layers [get_nets $names]
     return [llength $names]
 }
 

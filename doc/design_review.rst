@@ -93,11 +93,11 @@ C5     The specification put the result FIFO at the spine's   low       Load bit
 C6     Port cells were asked for rows up to 3.24 um, above    low       Eleven rows, 0 to 2.70 um.                       repair stage of run
        the bottom margin's last row.                                                                                     cluster-channels
 C7     ``rst_n`` has stream neighbours one track away for 30  medium    Fixed on the reset ECO's top, which release 1.1  runs rst-noise (fails on
-       um in the middle channel, and neither the flow nor               is to ship; open on release 1.0.1. There, with   net960) and
-       sign-off analyses crosstalk noise.                               every neighbour switching together at FF, the    signoff-cluster-reset-eco,
-                                                                        climb's glitch (24.2 of its 38.1 fF coupled to   whose check passes;
-                                                                        load-stream wires) is 438 mV against the 368 mV  runs/reset-eco.rst
-                                                                        threshold of the hold buffer it drives. The
+       um in the middle channel, and neither the flow nor               is to ship; open on release 1.0.1. There, with   net960),
+       sign-off analyses crosstalk noise.                               every neighbour switching together at FF, the    signoff-cluster-reset-eco
+                                                                        climb's glitch (24.2 of its 38.1 fF coupled to   and release-1.1-run1, whose
+                                                                        load-stream wires) is 438 mV against the 368 mV  checks pass;
+                                                                        threshold of the hold buffer it drives. The      runs/reset-eco.rst
                                                                         metal-only ECO routes the climb again with two
                                                                         free tracks on each side: coupling 7.4 fF,
                                                                         glitch 155 mV, least room on the path 114.7 mV

@@ -107,3 +107,10 @@ signoff-cluster-reset-eco-record,b88759e,cluster reset ECO,sign-off,0.0146,,0.02
 rst-noise-bad,8b610ac,cluster reset ECO,check,,,,,,,"make check-rst-noise-bad on the reset ECO's sign-off SPEF (run signoff-cluster-reset-eco-record) with net13636's couplings x3: the check fails with both findings, net13636 -51.5 mV and the whole path 412.7 / 439.7 mV at the synchronizer's D (-51.8 mV); the same check on the unchanged SPEF passes with 114.7 mV (net10844) as before"
 latency-corners,51f53d2,cluster reset ECO,analysis,,,,,,,"make latency-probe at slow, typical and fast on the hand-off views of the reset ECO's top: clk 665.3 / 525.3 / 448.9 ps on the session's extraction and 698.9 / 557.5 / 480.5 ps on sign-off's SPEF (sign-off's figures); pclk within 0.8 ps; gap 33.6 / 32.2 / 31.6 ps"
 hook-layers,8036ad9,cluster,layout,,,,,,,"cluster top rebuilt from synthesis in build/cluster-hookcheck with the layers of the stream and scan nets set through the layout hook keep_nets_on_layers (tools/layout_hooks.tcl) instead of the router's command in flow/cluster/queries.tcl: final.def byte-identical to build/cluster/final.def (md5 d5582f43...), 216 scan and 3,308 stream nets held as before; 31 min 55 s beside a sign-off run, 4.0 GB"
+release-1.1-run1,d97a67b,all five,sign-off,0.0146,,0.0284,,0,582675,"make -k -j2 signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder, 03:09:11 to 07:17:53 UTC (4 h 8 min 42 s), exit 2: the five DEFs byte-identical to the working build's; engine's sign-off killed by the kernel at 03:21 when both engines' runs had started together and the machine ran out of memory (no swap), so no engine verdict and no cluster run; SIGNOFF PASS engine_eco, cluster_eco and cluster_reset_eco; own checks of both ECO'd tops and the crosstalk estimate pass. Release 1.1 not made"
+release-1.1-run1-engine-eco,d97a67b,engine ECO,sign-off,0.0502,,0.0089,,0,62146,"in release-1.1-run1: SIGNOFF PASS engine_eco, 29 checks, 03:14 to 04:35 UTC; gatesim 24 of 24 in 4,066 s, slowest run 1,527 s of the 6,000 s time-out; 5.92% changed; IR 0.63%; port skew 37.6 ps; power 89.45 mW (estimate)"
+release-1.1-run1-cluster-eco,d97a67b,cluster ECO,sign-off,0.0146,,0.0284,,0,582675,"in release-1.1-run1: SIGNOFF PASS cluster_eco, 29 checks, 04:35 to 07:12 UTC beside the reset ECO's top and the engine's second run; slowest gate-level run 437 s of 1,200 s; IR 1.48%; port skew 19.6 ps; power 717.8 mW (estimate)"
+release-1.1-run1-cluster-reset-eco,d97a67b,cluster reset ECO,sign-off,0.0146,,0.0284,,0,582675,"in release-1.1-run1: SIGNOFF PASS cluster_reset_eco, 30 checks, 04:36 to 07:07 UTC; frozen 12 of 12, nets_rerouted 1, no cell changed; slowest gate-level run 428 s of 1,200 s; IR 1.48%; port skew 19.6 ps"
+release-1.1-run1-checks,d97a67b,both ECO,own checks,0.0289,,0.0089,,,,"in release-1.1-run1, on the ECO'd cluster and on the reset ECO's top, the same on both: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 71.9 / 75.6 / 82.8 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate); crosstalk on the core reset PASS, least room 114.7 mV (net10844), 225.6 / 248.9 mV at the synchronizer's D"
+release-1.1-engine-by-hand-1,d97a67b,engine,sign-off,,,,,,,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1, 04:29:40 to 07:24:53 UTC beside both tops: SIGNOFF FAIL engine, 27 passed, gatesim 21 of 24; its processes were set to nice 19 at 04:40, and the four runs of the synthesized netlist started in the two minutes before got almost no processor time and reached the time-out with empty logs; a fault of that priority change, not of the design"
+lock-1.1-candidate,ed79617,all five,sign-off checks,,,,,,,"signoff run --only lock on each of the five configurations in the working checkout (limit files as in d97a67b): PASS at each"

@@ -114,3 +114,4 @@ release-1.1-run1-cluster-reset-eco,d97a67b,cluster reset ECO,sign-off,0.0146,,0.
 release-1.1-run1-checks,d97a67b,both ECO,own checks,0.0289,,0.0089,,,,"in release-1.1-run1, on the ECO'd cluster and on the reset ECO's top, the same on both: flat setup +0.0289 SS / +0.2116 TT, hold +0.0226 / +0.0152 / +0.0089 ns, misses none; skew 71.9 / 75.6 / 82.8 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.6% (estimate); crosstalk on the core reset PASS, least room 114.7 mV (net10844), 225.6 / 248.9 mV at the synchronizer's D"
 release-1.1-engine-by-hand-1,d97a67b,engine,sign-off,,,,,,,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1, 04:29:40 to 07:24:53 UTC beside both tops: SIGNOFF FAIL engine, 27 passed, gatesim 21 of 24; its processes were set to nice 19 at 04:40, and the four runs of the synthesized netlist started in the two minutes before got almost no processor time and reached the time-out with empty logs; a fault of that priority change, not of the design"
 lock-1.1-candidate,ed79617,all five,sign-off checks,,,,,,,"signoff run --only lock on each of the five configurations in the working checkout (limit files as in d97a67b): PASS at each"
+ci-clone-1.1-run1,ed79617,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside the engine's sign-off run: pass, 26 min 4 s"

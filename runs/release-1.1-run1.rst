@@ -118,8 +118,18 @@ that it started after 04:40 ran at normal priority and passed. The
 failure comes from that change of priority, not from the design, but it
 is no pass.
 
-A third run of the engine's sign-off started at 07:25 in the same build.
-Its result is below if it ended before this record was written.
+A third run of the engine's sign-off, by hand in the same build at normal
+priority, ran from 07:25:21 to 08:34:16 (1 h 8 min 55 s), beside the CI
+run for its first 26 minutes, and ended ``SIGNOFF PASS engine``, 28 checks
+(6 N/A) (run ``release-1.1-engine-by-hand-2``,
+``runs/release-1.1-run1/engine-by-hand-2.txt``). Setup +0.0475 ns, hold
++0.0086 ns, IR drop 0.63%, port skew 36.8 ps and power 89.22 mW (an
+estimate) equal release 1.0.1's. Its gate-level check passed 24 of 24
+items in 3,603 s; the slowest run took 1,143 s against the 6,000 s
+time-out (``runs/release-1.1-run1/gatesim_times_engine.txt``). This is the
+frozen engine's first sign-off with ``patience = 5``. It does not make the
+call's verdict: it is a second call, made after the first had failed.
+The cluster's sign-off was started by hand after it, at 08:34.
 
 What the run shows
 ------------------
@@ -142,6 +152,6 @@ Not done
 
 * No call gave ``SIGNOFF PASS`` at all five levels, so release 1.1, its
   tag, its hand-off and the README's release entry are not made.
-* The cluster's sign-off and the frozen levels' own checks did not run in
-  this build.
+* The frozen levels' own checks did not run in this build, and the
+  cluster's sign-off had not ended when this record was written.
 * ``make handoff`` was not run on this build.

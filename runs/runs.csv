@@ -115,3 +115,4 @@ release-1.1-run1-checks,d97a67b,both ECO,own checks,0.0289,,0.0089,,,,"in releas
 release-1.1-engine-by-hand-1,d97a67b,engine,sign-off,,,,,,,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1, 04:29:40 to 07:24:53 UTC beside both tops: SIGNOFF FAIL engine, 27 passed, gatesim 21 of 24; its processes were set to nice 19 at 04:40, and the four runs of the synthesized netlist started in the two minutes before got almost no processor time and reached the time-out with empty logs; a fault of that priority change, not of the design"
 lock-1.1-candidate,ed79617,all five,sign-off checks,,,,,,,"signoff run --only lock on each of the five configurations in the working checkout (limit files as in d97a67b): PASS at each"
 ci-clone-1.1-run1,ed79617,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside the engine's sign-off run: pass, 26 min 4 s"
+release-1.1-engine-by-hand-2,d97a67b,engine,sign-off,0.0475,,0.0086,,0,62146,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1 at normal priority, 07:25:21 to 08:34:16 UTC beside CI for 26 min: SIGNOFF PASS engine, 28 checks; gatesim 24 of 24 in 3,603 s, slowest run 1,143 s of 6,000 s; IR 0.63%; port skew 36.8 ps; power 89.22 mW (estimate); a second call, not part of the release call's verdict"

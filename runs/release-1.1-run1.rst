@@ -129,7 +129,15 @@ items in 3,603 s; the slowest run took 1,143 s against the 6,000 s
 time-out (``runs/release-1.1-run1/gatesim_times_engine.txt``). This is the
 frozen engine's first sign-off with ``patience = 5``. It does not make the
 call's verdict: it is a second call, made after the first had failed.
-The cluster's sign-off was started by hand after it, at 08:34.
+The cluster's sign-off followed by hand in the same build, from 08:34:26
+to 09:38:29 (1 h 4 min 3 s, alone), and ended ``SIGNOFF PASS cluster``, 29
+checks (5 N/A), its levels check reading the engine's passing report (run
+``release-1.1-cluster-by-hand``,
+``runs/release-1.1-run1/cluster-by-hand.txt``). Setup +0.0146 ns, hold
++0.0284 ns, IR drop 1.47%, port skew 19.6 ps and power 715.9 mW (an
+estimate) equal release 1.0.1's; its slowest gate-level run took 133 s.
+So every one of the five levels has passed in this build, but in three
+calls, not one.
 
 What the run shows
 ------------------
@@ -152,6 +160,6 @@ Not done
 
 * No call gave ``SIGNOFF PASS`` at all five levels, so release 1.1, its
   tag, its hand-off and the README's release entry are not made.
-* The frozen levels' own checks did not run in this build, and the
-  cluster's sign-off had not ended when this record was written.
+* The frozen levels' own checks had not ended in this build when this
+  record was written.
 * ``make handoff`` was not run on this build.

@@ -117,3 +117,4 @@ lock-1.1-candidate,ed79617,all five,sign-off checks,,,,,,,"signoff run --only lo
 ci-clone-1.1-run1,ed79617,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside the engine's sign-off run: pass, 26 min 4 s"
 release-1.1-engine-by-hand-2,d97a67b,engine,sign-off,0.0475,,0.0086,,0,62146,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1 at normal priority, 07:25:21 to 08:34:16 UTC beside CI for 26 min: SIGNOFF PASS engine, 28 checks; gatesim 24 of 24 in 3,603 s, slowest run 1,143 s of 6,000 s; IR 0.63%; port skew 36.8 ps; power 89.22 mW (estimate); a second call, not part of the release call's verdict"
 release-1.1-cluster-by-hand,d97a67b,cluster,sign-off,0.0146,,0.0284,,0,582675,"make signoff-cluster SIGNOFF_FLAGS=--release in the build of release-1.1-run1, alone, 08:34:26 to 09:38:29 UTC: SIGNOFF PASS cluster, 29 checks, levels reading the engine's report of release-1.1-engine-by-hand-2; IR 1.47%; port skew 19.6 ps; power 715.9 mW (estimate); slowest gate-level run 133 s; a third call, not part of the release call's verdict"
+release-1.1-frozen-checks,d97a67b,both,own checks,0.0315,,0.0086,,,,"make -k signoff-checks in the build of release-1.1-run1 after release-1.1-cluster-by-hand, about 7 min: flat setup +0.0315 SS / +0.2117 TT, hold +0.0232 / +0.0155 / +0.0086 ns, misses none; skew 71.0 / 75.8 / 82.7 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 7.6% (estimate); a later call"

@@ -595,5 +595,3 @@ include flow/handoff.mk
 include flow/latency_probe.mk
 include checks/rst_noise.mk
 include flow/pictures.mk
-include eco/eco.mk
-include eco/reset.mk

@@ -1,9 +1,7 @@
 # hand-off views of the engine and the cluster
-# The release hands off the ECO'd engine (eco/eco.mk), and the top of the core reset's ECO
-# (eco/reset.mk), whose engines the ECO'd views replace.
 HANDOFF_DIR ?= build/handoff
-ENGINE_HANDOFF_DB ?= build/engine-eco/6_1_final.odb
-CLUSTER_HANDOFF_DB ?= build/cluster-reset-eco/3_final.odb
+ENGINE_HANDOFF_DB ?= $(ENGINE_BUILD)/6_1_final.odb
+CLUSTER_HANDOFF_DB ?= $(CLUSTER_BUILD)/$(CLUSTER_FINAL).odb
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_WORK = $(HANDOFF_DIR)/work

@@ -4,8 +4,10 @@ Kielder-SAP interface
 The cluster ``ksap_cluster`` takes packets on a 256-bit load stream, returns
 unloaded data on a 256-bit result stream, and is configured and observed
 over APB. Every stream transfer is a beat on a cycle of ``clk`` in which
-both valid and ready are high. APB follows the AMBA APB protocol with wait
-states and error response, in the ``pclk`` domain.
+both valid and ready are high. A result beat stays on ``res_data``, with
+``res_valid`` high, until it is taken. Only a core reset drops it. APB
+follows the AMBA APB protocol with wait states and error response, in the
+``pclk`` domain.
 
 Cluster ports
 -------------
@@ -143,15 +145,18 @@ waits until every beat of the previous one has entered the result FIFO.
 The top holds a single credit count for the result FIFO, covering its free
 entries less the beats in flight, and grants credits only to the engine that
 holds the unload grant, exactly ``2 x COUNT`` of them, the first one cycle
-after the unload's header. ``res_ready`` may stay low for any time, and no
-beat is lost.
+after the unload's header. The result FIFO holds 8 beats. ``res_ready``
+may stay low for any time, and no beat is lost.
 
 A RUN waits until the previous RUN has completed and every engine that it
-starts is idle. At RUN the top captures ``ITERATIONS``, ``KAPPA`` and the set
-of started engines (those whose ``COLOUR_MASK`` bit equals ``COLOUR``), and
-holds them until the RUN completes. When every started engine is done,
-``STATUS.DONE`` bits are set for the started engines, ``IRQ_STATUS.DONE`` is
-set and ``COLOUR`` becomes the inverse of the colour captured at the start.
+starts is idle. When a RUN starts, after its wait, the top captures
+``ITERATIONS``, ``KAPPA``, ``COLOUR`` and the set of started engines (those
+whose ``COLOUR_MASK`` bit equals ``COLOUR``), and holds them until the RUN
+completes. A RUN that waits is not yet in progress, so ``COLOUR`` can still
+be written, and it selects the engines that the RUN starts. When every
+started engine is done, ``STATUS.DONE`` bits are set for the started engines,
+``IRQ_STATUS.DONE`` is set and ``COLOUR`` becomes the inverse of the colour
+captured at the start.
 A RUN that starts no engine completes in this way at once. ``ZERO_NORM`` bit
 ``k`` takes the engine's zero-norm status when started engine ``k`` is done,
 and the bits of engines that the RUN did not start keep their values. Engines of the other colour can be loaded and unloaded while a RUN
@@ -206,7 +211,9 @@ Offset   Name          Type  Reset    Contents
                                       each engine (started engines of the last
                                       completed RUN, cleared at RUN start),
                                       16 COLOUR, 17 LOAD_IDLE (no packet in the
-                                      load path, skid buffer empty), 18 RUNNING
+                                      load path, skid buffer empty, and a
+                                      discarded packet is in the load path until
+                                      its last payload beat), 18 RUNNING
 0x00C    ZERO_NORM     RO    0        7:0 set for an engine whose last RUN saw
                                       ``|Dr|^2 = 0`` in any iteration
 0x010    ERROR         W1C   0        3:0 sticky packet errors (see Errors)
@@ -221,7 +228,9 @@ Offset   Name          Type  Reset    Contents
 STATUS reads 0x0002_0000 after reset, because the load path is then idle.
 
 ``irq`` is high while ``CTRL.IRQ_ENABLE`` and ``IRQ_STATUS.DONE`` are both
-set, synchronized into the ``pclk`` domain.
+set, synchronized into the ``pclk`` domain. ``pclk`` may stop between APB
+accesses. The core goes on working, and ``irq`` follows once ``pclk`` runs
+again.
 
 An APB access is recognized by its setup phase, in which address, direction
 and write data are captured. They are held while a request is raised into
@@ -258,6 +267,8 @@ presetn    4 ``pclk`` cycles, with   The APB side returns to idle. ``apb_ready``
                                      effect if it was a read, and a write cut by it may
                                      or may not take effect. Core registers keep their
                                      values. ``irq`` is low until the reset ends.
+                                     An access may start in the first ``pclk``
+                                     cycle after release.
 =========  ========================  =====================================================
 
 Every register resets in one edge while its reset is low, so the top alone

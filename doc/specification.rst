@@ -26,7 +26,9 @@ Core clock                           ``clk``, 1.25 ns
 APB clock                            ``pclk``, 10 ns, asynchronous to ``clk``
 Resets                               ``rst_n`` (core), ``presetn`` (APB), active low
 Modes                                ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
-Sizing parameter                     ``LANES`` in package ``ksap_pkg``, 1 to 3, planned 2
+Sizing parameter                     ``LANES`` in package ``ksap_pkg``, 1 to 3, planned 2,
+                                     built with 1, so the iteration budget is
+                                     43,036 cycles
 ===================================  ==========================================
 
 Lattice and storage

@@ -368,7 +368,7 @@ check-scan-shift-cluster: $(CHECK_BUILD)/scan_shift_cluster.log checks/scan_shif
 	python3 checks/scan_shift.py --level cluster --log $< --engine-report $(ENGINE_BUILD)/3_2_scan_stitch.rpt \
 	    --cluster-report $(CLUSTER_BUILD)/3_2_scan_stitch.rpt | tee $(CHECK_BUILD)/scan_shift_cluster.txt
 
-# the engine's netlist comes from CHECK_ENGINE_LAYOUT at CHECK_ENGINE_STAGE (the ECO's, from eco/eco.mk)
+# the engine's netlist comes from CHECK_ENGINE_LAYOUT at CHECK_ENGINE_STAGE
 CHECK_ENGINE_LAYOUT ?= $(ENGINE_BUILD)
 CHECK_ENGINE_STAGE ?= $(CHECK_NETLIST_STAGE)
 
@@ -452,7 +452,7 @@ FLAT_CLUSTER_BUILD ?= $(CLUSTER_BUILD)
 FLAT_CLUSTER_STAGE ?= $(CLUSTER_FINAL)
 FLAT_CLUSTER_SIGNOFF ?= build/signoff-cluster
 FLAT_ENGINE_SIGNOFF ?= build/signoff-engine
-# the engine's build and views whose layout the flat run reads (the ECO's, from eco/eco.mk)
+# the engine's build and views whose layout the flat run reads
 FLAT_ENGINE_BUILD ?= $(ENGINE_BUILD)
 FLAT_ENGINE_VIEWS ?= $(ENGINE_VIEW_DIR)
 SKEW_LIMIT_PS := 100
@@ -508,7 +508,7 @@ check-idle-ratio: $(IDLE_BUILD)/power.log checks/idle_ratio.py
 	python3 checks/idle_ratio.py --limit $(IDLE_LIMIT_PCT) --least-registers $(IDLE_LEAST_REGISTERS_PCT) --log $< --reports $(IDLE_BUILD) \
 	    --mapping $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window)_netlist.txt) | tee $(IDLE_BUILD)/idle.txt
 
-# the sources of the workload run (the ECO's patched copies, from eco/eco.mk)
+# the sources of the workload run
 IDLE_BENCH_FILES ?= $(DESIGN_RTL) $(ICG_MODEL) $(SRAM_MODELS) model/ksap_model.sv tb/ksap_tb_pkg.sv tb/ksap_tb_if.sv \
     tb/ksap_bench_pkg.sv tb/ksap_tb.sv
 
@@ -541,8 +541,8 @@ $(IDLE_BUILD)/power.log: $(foreach window,$(IDLE_WINDOWS),$(IDLE_BUILD)/$(window
 
 all: engine-views cluster-gds
 
-# Every level from a clean checkout to GDS, the rounding ECO's levels included (eco/eco.mk), then
-# the sign-off command on each level and the project's own checks. Run it as make -k signoff, so
+# Every level from a clean checkout to GDS, then the sign-off command on each level and the
+# project's own checks, the crosstalk estimate on the core reset included. Run it as make -k signoff, so
 # that a failing level does not stop the rest. SIGNOFF_FLAGS=--record adds the runs to the record.
 SIGNOFF_ENGINE_OUT := build/signoff-engine
 SIGNOFF_CLUSTER_OUT := build/signoff-cluster
@@ -574,7 +574,7 @@ signoff-cluster: cluster-gds | $(if $(wildcard $(SIGNOFF_ENGINE_OUT)/report.json
 
 # the own checks read the sign-off runs' netlists and parasitics, whatever their verdicts
 signoff-checks: | $(if $(wildcard $(SIGNOFF_CLUSTER_OUT)/report.json),,signoff-cluster)
-	$(MAKE) -k target-checks check-flat-timing check-idle-ratio
+	$(MAKE) -k target-checks check-flat-timing check-idle-ratio check-rst-noise
 
 .PHONY: all layouts signoff signoff-engine signoff-cluster signoff-checks
 

@@ -72,17 +72,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=rounding +seed=1",
       "+test=random +seed=1 +iterations=8 +iterations2=1",
-      "+test=random +seed=2 +iterations=1 +iterations2=2",
-      "+test=random +seed=3 +iterations=2 +iterations2=1",
-      "+test=random +seed=6 +iterations=1 +iterations2=1",
-      "+test=edges +seed=1",
+      "+test=random +seed=2 +iterations=2 +iterations2=7",
+      "+test=random +seed=3 +iterations=6 +iterations2=3",
+      "+test=random +seed=6 +iterations=4 +iterations2=5",
+      "+test=edges,reference_exponent +seed=1",
       "+test=results +seed=1",
       "+test=ordering +seed=1",
       "+test=zero +seed=1",
       "+test=apb +seed=1",
-      "+test=reset +seed=1",
-      "+test=reset_cdc +seed=1"
+      "+test=reset,reset_cdc +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,8 @@ package ksap_bench_pkg;
     real period_ns;
     int errors;
     bit settled;
+    real start_time;
+    longint start_cycle;
 
     // scoreboard, one model an engine
     ksap_engine_model model [8];
@@ -73,6 +75,11 @@ package ksap_bench_pkg;
       this.period_ns = period_ns;
       errors = 0;
       settled = 0;
+      start_time = $realtime;
+      start_cycle = vif.cycle;
+      stream_digest = 0;
+      beats_offered = 0;
+      result_digest = 0;
       beats_received = 0;
       mismatches = 0;
       ready_mode = 0;
@@ -87,6 +94,13 @@ package ksap_bench_pkg;
       run_accept_cycle = 0;
       run_iterations = 0;
       run_started = '0;
+      ksap_engine_model::ties_even_positive = 0;
+      ksap_engine_model::ties_odd_positive = 0;
+      ksap_engine_model::ties_even_negative = 0;
+      ksap_engine_model::ties_odd_negative = 0;
+      ksap_engine_model::beside_tie_negative = 0;
+      ksap_engine_model::carries_raised = 0;
+      ksap_engine_model::carries_at_127 = 0;
       for (int e = 0; e < 8; e++) begin
         model[e] = new();
         model[e].round_even = 1;
@@ -102,17 +116,25 @@ package ksap_bench_pkg;
     function void fail(string message);
       errors++;
       if (errors <= 40)
-        $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+        $display("BENCH FAIL at %0.3f ns of %s: %s", $realtime - start_time, test_name, message);
     endfunction
 
     function void result_beat(logic [255:0] data);
       beat_t want;
       beats_received++;
+      for (int i = 0; i < 4; i++)
+        result_digest = (result_digest ^ data[64*i +: 64]) * 64'h0000_0100_0000_01B3;
       if (expected.size() == 0) begin
         fail($sformatf("result beat with no unload outstanding: %h", data));
         return;
       end
       want = expected.pop_front();
+      if (want.x_kind == 0 && want.high == 0)
+        unloaded_r[want.engine][want.site][255:0] = data;
+      if (want.x_kind == 0 && want.high == 1) begin
+        unloaded_r[want.engine][want.site][383:256] = data[127:0];
+        unloaded_e_r[want.engine][want.site] = data[135:128];
+      end
       if (want.check && data !== want.data) begin
         mismatches++;
         if (mismatches <= 8)
@@ -137,6 +159,13 @@ package ksap_bench_pkg;
     real accept_time;
     longint accept_timeout = 400000;
     logic [255:0] packet [$];
+    longint unsigned stream_digest;
+    longint unsigned result_digest;
+    longint beats_offered;
+
+    // r as unloaded, for the judgement of a RUN apart from the model
+    logic [383:0] unloaded_r [8][256];
+    logic [7:0] unloaded_e_r [8][256];
 
     // every draw is made outside conditions, because Verilator 5.046 evaluates a call in an
     // untaken if/else arm or in the right operand of && when the result is assigned
@@ -168,6 +197,9 @@ package ksap_bench_pkg;
       end
       vif.ld_valid = 1;
       vif.ld_data = data;
+      for (int i = 0; i < 4; i++)
+        stream_digest = (stream_digest ^ data[64*i +: 64]) * 64'h0000_0100_0000_01B3;
+      beats_offered++;
       waited = 0;
       taken = 0;
       while (!taken) begin
@@ -691,12 +723,10 @@ package ksap_bench_pkg;
         fail($sformatf("%0d result beats never arrived", expected.size()));
       repeat (50)
         @(posedge vif.clk);
-      $display("run %s: %0d result beats checked, %0d cycles, %0d errors", test_name, beats_received, vif.cycle, errors);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL %0d errors", errors);
-      $finish;
+      $display("run %s: %0d load beats offered, digest %h, result digest %h", test_name, beats_offered,
+               stream_digest, result_digest);
+      $display("run %s: %0d result beats checked, %0d cycles, %0d errors", test_name, beats_received,
+               vif.cycle - start_cycle, errors);
     endtask
 
 
@@ -1783,9 +1813,305 @@ package ksap_bench_pkg;
       end
     endtask
 
+    // E_ref against the r that the block holds. Each RUN is judged in double precision against
+    // the exact MR step, because a model that follows the same E_ref rule agrees with the design
+    // to the bit.
+
+    localparam logic [15:0] KAPPA_REFERENCE = 16'h2EE0;
+    localparam real SHARE_LEAST = 0.98;
+
+    logic [1151:0] start_link [256];
+    logic [383:0] start_r [8][256];
+    logic [7:0] start_e [8][256];
+    real psi_re [256][12];
+    real psi_im [256][12];
+    real dpsi_re [256][12];
+    real dpsi_im [256][12];
+    int gamma_re [4][4][4];
+    int gamma_im [4][4][4];
+
+    // DeGrand-Rossi gamma matrices, each with one entry a row
+    function void set_gamma();
+      foreach (gamma_re[mu, a, b]) begin
+        gamma_re[mu][a][b] = 0;
+        gamma_im[mu][a][b] = 0;
+      end
+      gamma_im[0][0][3] = 1;
+      gamma_im[0][1][2] = 1;
+      gamma_im[0][2][1] = -1;
+      gamma_im[0][3][0] = -1;
+      gamma_re[1][0][3] = -1;
+      gamma_re[1][1][2] = 1;
+      gamma_re[1][2][1] = 1;
+      gamma_re[1][3][0] = -1;
+      gamma_im[2][0][2] = 1;
+      gamma_im[2][1][3] = -1;
+      gamma_im[2][2][0] = -1;
+      gamma_im[2][3][1] = 1;
+      gamma_re[3][0][2] = 1;
+      gamma_re[3][1][3] = 1;
+      gamma_re[3][2][0] = 1;
+      gamma_re[3][3][1] = 1;
+
+      // each squares to one
+      for (int mu = 0; mu < 4; mu++)
+        for (int a = 0; a < 4; a++)
+          for (int c = 0; c < 4; c++) begin
+            int square_re;
+            int square_im;
+            square_re = 0;
+            square_im = 0;
+            for (int b = 0; b < 4; b++) begin
+              square_re += gamma_re[mu][a][b] * gamma_re[mu][b][c] - gamma_im[mu][a][b] * gamma_im[mu][b][c];
+              square_im += gamma_re[mu][a][b] * gamma_im[mu][b][c] + gamma_im[mu][a][b] * gamma_re[mu][b][c];
+            end
+            if (square_re != (a == c ? 1 : 0) || square_im != 0)
+              fail($sformatf("gamma_%0d does not square to one", mu));
+          end
+    endfunction
+
+    function real fraction(logic [15:0] m);
+      return real'($signed(m)) / 32768.0;
+    endfunction
+
+    function void spinor_values(logic [383:0] mant, logic [7:0] exponent, output real re [12], output real im [12]);
+      real scale;
+      scale = 2.0 ** (real'($signed(exponent)));
+      for (int v = 0; v < 12; v++) begin
+        re[v] = fraction(mant[32*v +: 16]) * scale;
+        im[v] = fraction(mant[32*v+16 +: 16]) * scale;
+      end
+    endfunction
+
+    function int step_site(int s, int mu, int step);
+      int coordinate;
+      coordinate = (s >> (2 * mu)) & 3;
+      if (coordinate + step < 0 || coordinate + step > 3)
+        return -1;
+      return s + step * (1 << (2 * mu));
+    endfunction
+
+    // (1 + sg gamma_mu) U psi(source), with U the link of link_site or its conjugate transpose
+    function void hop(int source, int link_site, int mu, int sg, bit adjoint, inout real h_re [12], inout real h_im [12]);
+      real u_re [3][3];
+      real u_im [3][3];
+      real g_re [4][3];
+      real g_im [4][3];
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++) begin
+          u_re[i][j] = fraction(start_link[link_site][288*mu + 32*(3*i+j) +: 16]);
+          u_im[i][j] = fraction(start_link[link_site][288*mu + 32*(3*i+j) + 16 +: 16]);
+        end
+      for (int a = 0; a < 4; a++)
+        for (int i = 0; i < 3; i++) begin
+          g_re[a][i] = 0.0;
+          g_im[a][i] = 0.0;
+          for (int j = 0; j < 3; j++) begin
+            real m_re;
+            real m_im;
+            m_re = adjoint ? u_re[j][i] : u_re[i][j];
+            m_im = adjoint ? -u_im[j][i] : u_im[i][j];
+            g_re[a][i] += m_re * psi_re[source][3*a+j] - m_im * psi_im[source][3*a+j];
+            g_im[a][i] += m_re * psi_im[source][3*a+j] + m_im * psi_re[source][3*a+j];
+          end
+        end
+      for (int a = 0; a < 4; a++)
+        for (int i = 0; i < 3; i++) begin
+          h_re[3*a+i] += g_re[a][i];
+          h_im[3*a+i] += g_im[a][i];
+          for (int b = 0; b < 4; b++) begin
+            h_re[3*a+i] += sg * (gamma_re[mu][a][b] * g_re[b][i] - gamma_im[mu][a][b] * g_im[b][i]);
+            h_im[3*a+i] += sg * (gamma_re[mu][a][b] * g_im[b][i] + gamma_im[mu][a][b] * g_re[b][i]);
+          end
+        end
+    endfunction
+
+    // D psi = psi - kappa H, for the r held in start_r and start_e of one engine
+    function void apply_operator(int engine, logic [15:0] kappa);
+      real re [12];
+      real im [12];
+      real k;
+      k = fraction(kappa);
+      for (int s = 0; s < 256; s++) begin
+        spinor_values(start_r[engine][s], start_e[engine][s], re, im);
+        psi_re[s] = re;
+        psi_im[s] = im;
+      end
+      for (int s = 0; s < 256; s++) begin
+        real h_re [12];
+        real h_im [12];
+        int source;
+        foreach (h_re[v]) begin
+          h_re[v] = 0.0;
+          h_im[v] = 0.0;
+        end
+        for (int mu = 0; mu < 4; mu++) begin
+          source = step_site(s, mu, 1);
+          if (source >= 0)
+            hop(source, s, mu, -1, 0, h_re, h_im);
+          source = step_site(s, mu, -1);
+          if (source >= 0)
+            hop(source, source, mu, 1, 1, h_re, h_im);
+        end
+        for (int v = 0; v < 12; v++) begin
+          dpsi_re[s][v] = psi_re[s][v] - k * h_re[v];
+          dpsi_im[s][v] = psi_im[s][v] - k * h_im[v];
+        end
+      end
+    endfunction
+
+    function void keep_start(logic [7:0] engines);
+      for (int e = 0; e < 8; e++)
+        if (engines[e])
+          for (int s = 0; s < 256; s++) begin
+            start_r[e][s] = r_buffer[s];
+            start_e[e][s] = e_buffer[s];
+          end
+    endfunction
+
+    // The exact step removes |<Dr0,r0>|^2 / |Dr0|^2 of |r0|^2. A step at the specification's
+    // precision falls short of that by parts in 10^4, since a relative error d in the 16-bit
+    // alpha costs d^2 of the removal and rescaling costs about one LSB a site, so a share under
+    // SHARE_LEAST is a fault.
+    task judge_run(logic [7:0] engines, string label);
+      logic [31:0] zero_norm;
+      read_reg(REG_ZERO_NORM, zero_norm);
+      for (int e = 0; e < 8; e++)
+        if (engines[e]) begin
+          real norm_r0;
+          real norm_r1;
+          real norm_dr;
+          real dot_re;
+          real dot_im;
+          real exact;
+          real removed;
+          real share;
+          real re [12];
+          real im [12];
+          apply_operator(e, KAPPA_REFERENCE);
+          norm_r0 = 0.0;
+          norm_dr = 0.0;
+          dot_re = 0.0;
+          dot_im = 0.0;
+          norm_r1 = 0.0;
+          for (int s = 0; s < 256; s++)
+            for (int v = 0; v < 12; v++) begin
+              norm_r0 += psi_re[s][v] ** 2 + psi_im[s][v] ** 2;
+              norm_dr += dpsi_re[s][v] ** 2 + dpsi_im[s][v] ** 2;
+              dot_re += dpsi_re[s][v] * psi_re[s][v] + dpsi_im[s][v] * psi_im[s][v];
+              dot_im += dpsi_re[s][v] * psi_im[s][v] - dpsi_im[s][v] * psi_re[s][v];
+            end
+          for (int s = 0; s < 256; s++) begin
+            spinor_values(unloaded_r[e][s], unloaded_e_r[e][s], re, im);
+            for (int v = 0; v < 12; v++)
+              norm_r1 += re[v] ** 2 + im[v] ** 2;
+          end
+          exact = (dot_re ** 2 + dot_im ** 2) / norm_dr;
+          removed = norm_r0 - norm_r1;
+          share = removed / exact;
+          $display("reference_exponent: %s u_engine%0d: |r0|^2 %.6e, exact step removes %.4f of it, design %.4f, share %.5f, ZERO_NORM %b",
+                   label, e, norm_r0, exact / norm_r0, removed / norm_r0, share, zero_norm[e]);
+          if (zero_norm[e])
+            fail($sformatf("%s u_engine%0d set ZERO_NORM", label, e));
+          if (!(share >= SHARE_LEAST))
+            fail($sformatf("%s u_engine%0d removed %.5f of the exact MR step's reduction of |r|^2, under %.2f",
+                           label, e, share, SHARE_LEAST));
+        end
+    endtask
+
+    function int largest_unloaded_exponent(int engine);
+      int largest;
+      largest = -128;
+      for (int s = 0; s < 256; s++)
+        if (int'($signed(unloaded_e_r[engine][s])) > largest)
+          largest = int'($signed(unloaded_e_r[engine][s]));
+      return largest;
+    endfunction
+
+    function void fill_reference_r(int low, int high);
+      for (int s = 0; s < 256; s++) begin
+        for (int i = 0; i < 24; i++)
+          r_buffer[s][16*i +: 16] = 16'(rng32());
+        e_buffer[s] = 8'(rng_range(low, high));
+      end
+    endfunction
+
+    task unload_engines(logic [7:0] engines);
+      for (int e = 0; e < 8; e++)
+        if (engines[e]) begin
+          unload(1, e, 0, 256);
+          unload(0, e, 0, 256);
+        end
+      wait_quiet();
+    endtask
+
+    // u_engine0 is the control at gaps of 0, u_engine1 to 3 take gaps of 7 to 9, and
+    // u_engine4 to 7 keep r through a core reset
+    task test_reference_exponent();
+      int gap;
+      int largest;
+
+      set_gamma();
+      power_up();
+      configure(1, KAPPA_REFERENCE, 8'hF0);
+
+      for (int s = 0; s < 256; s++)
+        for (int i = 0; i < 72; i++)
+          link_buffer[s][16*i +: 16] = 16'(rng_range(-4096, 4095));
+      start_link = link_buffer;
+      load_links(8'hFF, 0, 256);
+
+      fill_reference_r(10, 10);
+      keep_start(8'h01);
+      load_r(8'h01, 0, 256);
+      for (int e = 1; e < 4; e++) begin
+        fill_reference_r(8, 12);
+        keep_start(engine_bit(e));
+        load_r(engine_bit(e), 0, 256);
+      end
+      for (int e = 4; e < 8; e++) begin
+        fill_reference_r(0, 1);
+        keep_start(engine_bit(e));
+        load_r(engine_bit(e), 0, 256);
+      end
+      wait_quiet();
+
+      // fresh loads, so E_ref fits the block
+      run_and_wait();
+      check_status_after_runs();
+      unload_engines(8'h0F);
+      judge_run(8'h0F, "first RUN");
+
+      // LOAD_R at a smaller scale than the last residual
+      for (int e = 0; e < 4; e++) begin
+        gap = (e == 0) ? 0 : e + 6;
+        largest = largest_unloaded_exponent(e);
+        fill_reference_r(largest - gap - 4, largest - gap);
+        $display("reference_exponent: u_engine%0d reloaded with r exponents %0d to %0d, %0d below the last residual's largest",
+                 e, largest - gap - 4, largest - gap, gap);
+        keep_start(engine_bit(e));
+        load_r(engine_bit(e), 0, 256);
+      end
+      write_ok(REG_COLOUR_MASK, 32'h0F);
+      run_and_wait();
+      check_status_after_runs();
+      unload_engines(8'h0F);
+      judge_run(8'h0F, "RUN after LOAD_R");
+
+      // r kept through a core reset
+      core_reset(32);
+      after_core_reset();
+      configure(1, KAPPA_REFERENCE, 8'h0F);
+      run_and_wait();
+      check_status_after_runs();
+      unload_engines(8'hF0);
+      judge_run(8'hF0, "RUN after the core reset");
+    endtask
+
     task run_test();
       case (test_name)
         "rounding": test_rounding();
+        "reference_exponent": test_reference_exponent();
         "workload": test_workload();
         "random": test_random();
         "edges": test_edges();

@@ -39,12 +39,18 @@ module ksap_tb;
   );
 
   ksap_bench bench;
+  ksap_bench finished [$];
 
+  string test_list;
+  string tests [$];
   string test_name;
   int seed;
   real period_ns;
   real pclk_phase_ns;
   real watchdog_us;
+  real test_start = 0.0;
+  bit pclk_running = 0;
+  int total_errors;
 
   function automatic void fail(string message);
     if (bench != null)
@@ -143,13 +149,71 @@ module ksap_tb;
   assert property (result_held)
     else fail("res_valid dropped or res_data changed while res_ready was low");
 
-  // watchdog
+  // watchdog, for each test of the run
   initial begin
+    real deadline;
     #1;
-    #(watchdog_us * 1000.0);
-    $display("BENCH FAIL watchdog: run %s still going after %0.1f us", test_name, watchdog_us);
-    $finish;
+    forever begin
+      deadline = test_start + 1.0 + watchdog_us * 1000.0;
+      if ($realtime >= deadline) begin
+        $display("BENCH FAIL watchdog: test %s still going after %0.1f us", test_name, watchdog_us);
+        $finish;
+      end
+      #(deadline - $realtime);
+    end
   end
+
+  // pclk stops low between tests and restarts at the next test's phase
+  initial
+    forever begin
+      wait (pclk_running);
+      #(pclk_phase_ns);
+      while (pclk_running) begin
+        #5.0;
+        bus.pclk = 1;
+        #5.0;
+        bus.pclk = 0;
+      end
+    end
+
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start)
+          tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // a test of a run with several starts at a falling edge of clk, with the bench state,
+  // the generators and the ports as at time 0 of a run of its own
+  task automatic start_test(int index);
+    if (index > 0) begin
+      pclk_running = 0;
+      repeat (24)
+        @(negedge bus.clk);
+      bus.rst_n = 1;
+      bus.presetn = 1;
+      bus.ld_valid = 0;
+      bus.ld_data = '0;
+      bus.apb_sel = 0;
+      bus.apb_enable = 0;
+      bus.apb_write = 0;
+      bus.apb_addr = '0;
+      bus.apb_wdata = '0;
+    end
+    test_name = tests[index];
+    test_start = $realtime;
+    ready_count = 0;
+    ready_state = 1;
+    rng_seed(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
+    pclk_phase_ns = 0.5 + 9.0 * rng_real();
+    $display("run %s seed %0d, clk %0.4f ns, pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase_ns);
+    bench = new(bus, test_name, seed, period_ns);
+    pclk_running = 1;
+  endtask
 
   initial begin
     bus.cycle = 0;
@@ -174,29 +238,40 @@ module ksap_tb;
     apb_reset_edges = 0;
     judged = 0;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    total_errors = 0;
+
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_tests(test_list);
+    if (tests.size() == 0)
+      tests.push_back(test_list);
+    test_name = tests[0];
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     watchdog_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    rng_seed(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
-    pclk_phase_ns = 0.5 + 9.0 * rng_real();
-    $display("run %s seed %0d, clk %0.4f ns, pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase_ns);
-
-    bench = new(bus, test_name, seed, period_ns);
 
     fork
       forever #(period_ns / 2.0) bus.clk = ~bus.clk;
-      begin
-        #(pclk_phase_ns);
-        forever #5.0 bus.pclk = ~bus.pclk;
-      end
     join_none
 
-    bench.run_test();
+    // each test re-seeds the generator and applies both resets itself, so that it runs as it
+    // does alone
+    foreach (tests[i]) begin
+      start_test(i);
+      bench.run_test();
+      finished.push_back(bench);
+    end
+
+    foreach (finished[i])
+      total_errors += finished[i].errors;
+    if (total_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total_errors);
+    $finish;
   end
 
 endmodule

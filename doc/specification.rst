@@ -228,13 +228,14 @@ clamped.
 Dot products
 ~~~~~~~~~~~~
 
-The block reference exponent ``E_ref`` is fixed before the Dr pass. It is
-the largest r exponent written since the start of the previous update pass
-(by that pass or by LOAD_R), or since the engine's reset if no update pass
-has run. The engine keeps it in a register that is set to -128 by reset and
-at the start of each update pass and raised by every r exponent written.
-It bounds every r exponent in the block, and every Dr exponent is at most
-``E_ref + 7``, because ``|V| < 2^37``.
+The block reference exponent ``E_ref`` is the largest r exponent that the
+block holds when the Dr pass starts, however r was written. The engine keeps
+it in a register. Before the first Dr pass of a RUN, the exponent sweep
+reads all 256 exponent words, and the register is set to -128 and raised by
+each word's r exponent. At the start of each update pass it is set to -128
+again and raised by every r exponent that the pass writes, and the pass
+writes all 256. Every Dr exponent is at most ``E_ref + 7``, because ``|V| <
+2^37``.
 
 For each complex value of each site, as the rescaled Dr leaves the
 rescaling unit, with ``d`` the Dr mantissas, ``e_d`` the Dr exponent, ``c``
@@ -248,10 +249,9 @@ and the three results are added into 48-bit signed accumulators ``C_re``,
 ``C_im`` and ``N``, which are cleared at the start of the Dr pass. The offset of 14 is the
 least that keeps both counts at or above zero for ``e_d <= E_ref + 7``, and
 ``N`` then stays below ``3 x 2^42``. The accumulators wrap at 48 bits, which
-cannot happen within these bounds. A negative count is taken as 0. It can
-occur only after a reset without a full LOAD_R, because reset sets
-``E_ref`` to -128 and keeps the r SRAM. The sums are exact integer
-additions, so their order is free.
+cannot happen within these bounds. Neither count can be negative, because
+``e_r <= E_ref`` and ``e_d <= E_ref + 7`` at every site. The sums are exact
+integer additions, so their order is free.
 
 The reciprocal and alpha
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +321,13 @@ then below 2^14. The dot products take the rounded Dr. x keeps truncation.
 Engine timing
 -------------
 
+Exponent sweep
+~~~~~~~~~~~~~~
+
+A RUN starts with the exponent sweep, which reads the exponent words of
+sites 0 to 255 in address order, one a cycle. It takes 256 cycles, and the
+first Dr pass follows it.
+
 Dr pass
 ~~~~~~~
 
@@ -370,10 +377,11 @@ Iteration budget
 ~~~~~~~~~~~~~~~~
 
 An iteration takes ``256 x 144 / LANES`` cycles for the Dr pass, the
-turnaround, and at most ``256 x 24`` for the update pass. The bench
-measures the cycles from a RUN's start to its completion, divided by the
-iterations, and this must not exceed 1.02 times ``256 x (144 / LANES + 24)
-+ 28``, which is 25,096 cycles at two lanes.
+turnaround, and at most ``256 x 24`` for the update pass. A RUN adds the
+256 cycles of its exponent sweep once. The bench measures the cycles from a
+RUN's start to its completion, divided by the iterations, and this must not
+exceed 1.02 times ``256 x (144 / LANES + 24) + 28``, which is 25,096 cycles
+at two lanes and 43,036 at one.
 
 Floorplan
 ---------

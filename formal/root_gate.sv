@@ -43,12 +43,12 @@ bind ksap_engine ksap_engine_root_gate_check u_root_gate_check (
   .any_macro_enable(link_ce != 9'd0 || r_ce != 3'd0 || x_ce != 3'd0 || dr_ce != 3'd0 || exp_ce),
   .read_data_taken(link_load || neighbour_load || centre_load || x_load || exp_load || u_port.read_pending),
   .port_solving(u_port.state == 3'd4),
-  .sequencer_busy(u_sequencer.state != 2'd0),
+  .sequencer_busy(u_sequencer.state != 3'd0),
   .rescale_active(u_rescale.active),
   .counters_in_range(u_port.reset_tail <= 5'd16 && u_sequencer.update_cycle <= 5'd16
-                     && (u_sequencer.state != 2'd3 || u_sequencer.update_site < 9'd256
+                     && (u_sequencer.state != 3'd3 || u_sequencer.update_site < 9'd256
                          || u_sequencer.update_site == 9'd256 && u_sequencer.update_cycle <= 5'd12)
-                     && (u_sequencer.state != 2'd1 || u_sequencer.window >= -10'sd1 && u_sequencer.window <= 10'sd256
+                     && (u_sequencer.state != 3'd1 || u_sequencer.window >= -10'sd1 && u_sequencer.window <= 10'sd256
                          && u_sequencer.phase <= u_sequencer.last_phase)
                      && (!u_rescale.active || u_rescale.cycle <= u_rescale.end_at))
 );

@@ -66,8 +66,6 @@ package ksap_model_pkg;
     function void load_r(int site, bit [383:0] mant, bit [7:0] exponent);
       r[site] = mant;
       e_r[site] = exponent;
-      if (exponent_value(exponent) > e_ref)
-        e_ref = exponent_value(exponent);
     endfunction
 
     // integer helpers
@@ -396,6 +394,12 @@ package ksap_model_pkg;
     function void dr_pass(bit signed [15:0] kappa);
       longint k;
       k = longint'(kappa);
+
+      // block reference exponent, the largest r exponent that the block holds
+      e_ref = -128;
+      for (int s = 0; s < 256; s++)
+        e_ref = max_of(e_ref, exponent_value(e_r[s]));
+
       acc_c_re = 0;
       acc_c_im = 0;
       acc_n = 0;
@@ -482,7 +486,6 @@ package ksap_model_pkg;
       a_re = longint'(alpha_re);
       a_im = longint'(alpha_im);
       active = (alpha_re != 0 || alpha_im != 0);
-      e_ref = -128;
 
       for (int s = 0; s < 256; s++) begin
         int er;
@@ -536,8 +539,6 @@ package ksap_model_pkg;
         end
         e_x[s] = 8'(e_new_x);
         e_r[s] = 8'(e_new_r);
-        if (e_new_r > e_ref)
-          e_ref = e_new_r;
       end
     endfunction
 

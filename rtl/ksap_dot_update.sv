@@ -96,7 +96,7 @@ module ksap_dot_update
   logic signed [9:0]  new_x;
   logic signed [9:0]  new_r;
 
-  // block reference exponent, raised by every r exponent written
+  // block reference exponent, raised by every r exponent of the sweep and of the update pass
   always_ff @(posedge clk) begin
     if (!rst_n || reference_reset) begin
       reference <= -8'sd128;

@@ -75,8 +75,6 @@ module ksap_engine
   logic               port_exp_we;
   logic [7:0]         port_exp_site;
   logic [31:0]        port_exp_wd;
-  logic               port_raise;
-  logic signed [7:0]  port_raise_value;
 
   // read registers
   logic         link_load;
@@ -160,6 +158,7 @@ module ksap_engine
   logic signed [47:0]     sum_n;
   logic                   sums_valid;
   logic                   reference_reset;
+  logic                   reference_sweep;
   logic                   site_load;
   logic                   first_iteration;
   logic signed [9:0]      base_x;
@@ -210,8 +209,6 @@ module ksap_engine
     .exp_we(port_exp_we),
     .exp_site(port_exp_site),
     .exp_wd(port_exp_wd),
-    .reference_raise(port_raise),
-    .reference_value(port_raise_value),
     .r_rd(r_rd),
     .x_rd(x_rd),
     .exp_rd(exp_rd),
@@ -303,6 +300,7 @@ module ksap_engine
     .e_d_byte(e_d_byte),
     .dot_clear(dot_clear),
     .reference_reset(reference_reset),
+    .reference_sweep(reference_sweep),
     .site_load(site_load),
     .first_iteration(first_iteration)
   );
@@ -440,8 +438,8 @@ module ksap_engine
     .product_re(product_re),
     .product_im(product_im),
     .reference_reset(reference_reset),
-    .reference_raise(port_raise || (exp_write && exp_kind == JOB_R)),
-    .reference_value(port_raise ? port_raise_value : signed'(exp_word[7:0])),
+    .reference_raise(reference_sweep || (exp_write && exp_kind == JOB_R)),
+    .reference_value(reference_sweep ? signed'(exp_q[7:0]) : signed'(exp_word[7:0])),
     .site_load(site_load),
     .exp_read(exp_q),
     .first_iteration(first_iteration),

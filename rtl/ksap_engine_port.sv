@@ -42,8 +42,6 @@ module ksap_engine_port
   output logic                exp_we,
   output logic [7:0]          exp_site,
   output logic [31:0]         exp_wd,
-  output logic                reference_raise,
-  output logic signed [7:0]   reference_value,
 
   // unload data
   input  logic [2:0][127:0]   r_rd,
@@ -286,8 +284,6 @@ module ksap_engine_port
   end
 
   assign exp_wd = {8'd0, exp_q[23:8], r_exponent};
-  assign reference_raise = exp_pending;
-  assign reference_value = signed'(r_exponent);
 
   // unload: one beat for each credit
   always_ff @(posedge clk) begin

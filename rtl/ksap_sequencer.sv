@@ -96,6 +96,7 @@ module ksap_sequencer
   // dot products and update parameters
   output logic                dot_clear,
   output logic                reference_reset,
+  output logic                reference_sweep,
   output logic                site_load,
   output logic                first_iteration
 );
@@ -106,11 +107,12 @@ module ksap_sequencer
   localparam int UPDATE_CYCLES = 17;
   localparam int TAIL_END = LANES + 2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DR_PASS,
     TURN,
-    UPDATE
+    UPDATE,
+    SWEEP
   } state_t;
 
   state_t             state;
@@ -146,6 +148,7 @@ module ksap_sequencer
 
   // reads, decided one cycle ahead and held in the address and enable registers
   logic               exp_read;
+  logic               sweep_read;
   logic [3:0]         exp_slot;
   logic [7:0]         exp_read_addr;
   logic               exp_masked;
@@ -173,6 +176,7 @@ module ksap_sequencer
   logic [7:0]         update_addr_q;
 
   logic [2:0]         exp_valid_line;
+  logic [2:0]         sweep_line;
   logic [2:0][3:0]    exp_slot_line;
 
   // lane commands waiting for the accumulator
@@ -222,11 +226,17 @@ module ksap_sequencer
       case (state)
         IDLE: begin
           if (solve_start) begin
-            state <= DR_PASS;
+            state <= SWEEP;
             iteration <= 4'd1;
             first_iteration <= 1'b1;
-            window <= -10'sd1;
             phase <= '0;
+          end
+        end
+        SWEEP: begin
+          phase <= phase + 8'd1;
+          if (phase == 8'd255) begin
+            state <= DR_PASS;
+            window <= -10'sd1;
           end
         end
         DR_PASS: begin
@@ -302,13 +312,18 @@ module ksap_sequencer
   assign exp_masked = (exp_slot != 4'd0) && masked(next_site, 3'(exp_slot - 4'd1));
   assign exp_read = state == DR_PASS && window < 10'sd255 && phase < 8'd9 && !exp_masked;
 
+  // the sweep reads exponent word p in its cycle p, for the block reference exponent
+  assign sweep_read = state == SWEEP;
+
   // the word of each exponent read is in exp_q three cycles after the read was decided
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_valid_line <= '0;
+      sweep_line <= '0;
       exp_load <= 1'b0;
     end else begin
       exp_valid_line <= {exp_valid_line[1:0], exp_read};
+      sweep_line <= {sweep_line[1:0], sweep_read};
       exp_load <= exp_ce && !exp_we;
     end
     exp_slot_line <= {exp_slot_line[1:0], exp_slot};
@@ -372,14 +387,14 @@ module ksap_sequencer
       x_read_update_q <= 1'b0;
       dr_read_update_q <= 1'b0;
     end else begin
-      exp_read_q <= exp_read;
+      exp_read_q <= exp_read || sweep_read;
       neighbour_read_q <= neighbour_read;
       centre_read_q <= centre_read;
       r_read_update_q <= update_read;
       x_read_update_q <= update_read && !first_iteration;
       dr_read_update_q <= dr_read_update;
     end
-    exp_read_addr_q <= exp_read_addr;
+    exp_read_addr_q <= sweep_read ? phase : exp_read_addr;
     link_mu_q <= read_direction[2:1];
     neighbour_addr_q <= neighbour_addr;
     link_read_addr_q <= link_read_addr;
@@ -628,7 +643,9 @@ module ksap_sequencer
     end
   end
 
-  assign reference_reset = state == UPDATE && update_site == 9'd0 && update_cycle == 5'd0;
+  assign reference_reset = state == SWEEP && phase == 8'd0
+                         || state == UPDATE && update_site == 9'd0 && update_cycle == 5'd0;
+  assign reference_sweep = sweep_line[2];
   assign site_load = state == UPDATE && update_site < 9'd256 && update_cycle == 5'd2;
 
 endmodule

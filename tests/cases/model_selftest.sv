@@ -595,8 +595,8 @@ module ksap_model_selftest;
       model.e_x[s] = 8'd3;
       model.e_dr[s] = 8'd9;
     end
-    check(model.e_ref == 5, $sformatf("zero residual: e_ref after load %0d", model.e_ref));
     model.run(1, 16'sd4096);
+    check(model.e_ref == 5, $sformatf("zero residual: e_ref of the Dr pass %0d", model.e_ref));
     check(model.zero_norm, "zero residual: zero_norm not set");
     check(model.alpha_re == 0 && model.alpha_im == 0 && model.alpha_e == 0, "zero residual: alpha not zero");
     for (int s = 0; s < 256; s++) begin
@@ -607,12 +607,13 @@ module ksap_model_selftest;
       check(model.dr[s] == '0 && $signed(model.e_dr[s]) == -25,
             $sformatf("zero residual: Dr at %0d exponent %0d", s, $signed(model.e_dr[s])));
     end
-    check(model.e_ref == -25, $sformatf("zero residual: e_ref after update %0d", model.e_ref));
 
-    // a reset keeps the srams
+    // a reset keeps the srams, and the next Dr pass takes e_ref from the kept r
     model.reset();
     check(model.e_ref == -128 && !model.zero_norm && $signed(model.e_r[0]) == -25,
           "zero residual: reset state");
+    model.dr_pass(16'sd4096);
+    check(model.e_ref == -25, $sformatf("zero residual: e_ref after reset %0d", model.e_ref));
   endtask
 
   // kappa = 0 with one value, so alpha = 1 less one reciprocal step
@@ -642,7 +643,7 @@ module ksap_model_selftest;
         exact = 0;
     end
     check(exact, "unit alpha: other values");
-    check(model.e_ref == -14, $sformatf("unit alpha: e_ref %0d", model.e_ref));
+    check(model.e_ref == 0, $sformatf("unit alpha: e_ref %0d", model.e_ref));
   endtask
 
   // large growth of Dr, where the Dr exponent reaches e_ref + 6

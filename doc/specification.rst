@@ -220,7 +220,8 @@ computed as 10-bit signed integers.
 #. ``m_i = V_i >>> k`` for ``k >= 0``, and ``V_i << -k`` for ``k < 0``,
    saturated to -32768 to 32767. Saturation can act only after step 4.
 
-This is truncation. Every value keeps its most significant bit, so a site's
+As written, step 5 truncates, and x is rescaled so. r and Dr are rounded
+instead (Rounding of r and Dr). Every value keeps its most significant bit, so a site's
 largest value always has a mantissa magnitude of at least 2^14, except where
 step 3 acted or all values are zero. All-zero values give ``e = B - 30``,
 clamped.
@@ -304,14 +305,12 @@ A zero ``|Dr|^2`` gives ``alpha = 0``. The update pass then runs as usual,
 so x and r keep their values (r may be renormalized), and in the first
 iteration x is written as zero with exponent -128.
 
-Rounding change
-~~~~~~~~~~~~~~~
+Rounding of r and Dr
+~~~~~~~~~~~~~~~~~~~~
 
-The engine is built so that rescaling of r and Dr can change from truncation
-to round-to-nearest-even by a late change. The rescaling unit is therefore
-an exponent stage over all 24 values followed by a shift stage. Under
-rounding, step 5 of rescaling rounds ``V_i / 2^k`` to the nearest integer,
-ties to even. Rounding acts only for ``k > 0``, since
+The rescaling unit is an exponent stage over all 24 values followed by a
+shift stage. For r and Dr, step 5 of rescaling rounds ``V_i / 2^k`` to the
+nearest integer, ties to even. Rounding acts only for ``k > 0``, since
 smaller counts are exact. If any rounded mantissa then reaches 2^15, the
 exponent is raised by one and all 24 values are shifted and rounded again
 (``k + 1``). At exponent 127 the values saturate instead and the exponent
@@ -408,7 +407,7 @@ utilization asks for a core of (25,632 + 4,880) / 0.52 = 58,680 um2. With
 an aspect of 0.92 and the rows and pitches of the kit, the core is 254.88 by
 235.44 um inside a margin of 2.16 um, and the engine is 259.2 by 239.76 um.
 The outline is frozen at this size, which gives 51.7% with the netlist of
-the frozen RTL.
+the RTL of release 1.0.
 
 Cluster
 ~~~~~~~

@@ -154,9 +154,11 @@ proc split_groups {pins fanout} {
 set loads [$scan_enable getITerms]
 set tree {}
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+set cell $scan_enable_buffer
+while {[llength $loads] > $fanout || $level > 0 && [llength $loads] > 1} {
     set inputs {}
-    foreach group [split_groups $loads $scan_enable_fanout] {
+    foreach group [split_groups $loads $fanout] {
         set x 0
         set y 0
         foreach pin $group {
@@ -165,7 +167,7 @@ while {[llength $loads] > $scan_enable_fanout} {
             incr y $py
         }
         set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
-        set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap pin $group {sta::db_to_sta_pin $pin}] \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap pin $group {sta::db_to_sta_pin $pin}] \
             -location $location -buffer_name scan_en_tree_$level -net_name scan_en_tree_$level]
         set buffer [sta::sta_to_db_inst $buffer]
         lappend tree $buffer
@@ -173,6 +175,8 @@ while {[llength $loads] > $scan_enable_fanout} {
     }
     set loads $inputs
     incr level
+    set fanout $scan_enable_upper_fanout
+    set cell $scan_enable_upper_buffer
 }
 foreach buffer $tree {
     $buffer setDoNotTouch 1

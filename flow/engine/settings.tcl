@@ -38,6 +38,12 @@ set sync_first_stage *.stage1*
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
+# Above the first level the tree's nets cross the engine, so they take few loads and a
+# strong buffer, up to a single root: one BUFx4 driving 16 buffers across half the engine
+# gave 0.39 ns of slew at the sign-off's slow corner, over its 0.32 ns limit.
+set scan_enable_upper_fanout 4
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
+
 # placement
 set min_routing_layer M2
 set max_routing_layer M6

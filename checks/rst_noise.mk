@@ -15,19 +15,20 @@ check-rst-noise: checks/rst_noise.py checks/rst_noise_slew.tcl
 .PHONY: check-rst-noise
 
 # The check on a bad input: the sign-off SPEF with the couplings of the net into the synchronizer tripled. It must
-# fail, and its whole-path part must be among the findings.
-RST_NOISE_BAD_NET ?= net13636
+# fail, and its whole-path part must be among the findings. The net is found by the pin it drives, since its name
+# changes with each layout.
+RST_NOISE_BAD_LOAD ?= u_core_reset.u_sync.stage1*:D
 RST_NOISE_BAD_FACTOR ?= 3
 
 check-rst-noise-bad: checks/rst_noise.py checks/rst_noise_bad_spef.py checks/rst_noise_slew.tcl
 	mkdir -p $(RST_NOISE_BUILD)/bad/parasitics $(RST_NOISE_BUILD)/bad/layout
-	python3 checks/rst_noise_bad_spef.py --spef $(RST_NOISE_LAYOUT)/parasitics/FF.spef --net $(RST_NOISE_BAD_NET) \
+	python3 checks/rst_noise_bad_spef.py --spef $(RST_NOISE_LAYOUT)/parasitics/FF.spef --load '$(RST_NOISE_BAD_LOAD)' \
 	    --factor $(RST_NOISE_BAD_FACTOR) --out $(RST_NOISE_BUILD)/bad/parasitics/FF.spef
 	ln -sfn $(abspath $(RST_NOISE_LAYOUT))/layout/final.def $(RST_NOISE_BUILD)/bad/layout/final.def
 	ln -sfn $(abspath $(RST_NOISE_LAYOUT))/layout/final.v $(RST_NOISE_BUILD)/bad/layout/final.v
 	if $(MAKE) --no-print-directory check-rst-noise RST_NOISE_LAYOUT=$(RST_NOISE_BUILD)/bad \
 	        RST_NOISE_BUILD=$(RST_NOISE_BUILD)/bad > $(RST_NOISE_BUILD)/bad/make.log 2>&1; then \
-	    echo "check-rst-noise-bad: FAIL: the check passed a SPEF with $(RST_NOISE_BAD_NET)'s couplings x$(RST_NOISE_BAD_FACTOR)"; exit 1; fi
+	    echo "check-rst-noise-bad: FAIL: the check passed a SPEF with the couplings of the net into $(RST_NOISE_BAD_LOAD) x$(RST_NOISE_BAD_FACTOR)"; exit 1; fi
 	grep "^rst_noise: FAIL" $(RST_NOISE_BUILD)/bad/rst_noise.txt
 	grep -q "whole path's simulation" $(RST_NOISE_BUILD)/bad/rst_noise.txt || { \
 	    echo "check-rst-noise-bad: FAIL: the check failed, but not in its whole-path part"; exit 1; }

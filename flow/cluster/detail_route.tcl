@@ -12,6 +12,7 @@ keep_long_nets_high $long_net_ports $long_net_layers
 keep_long_nets_high $stream_ports $stream_net_layers
 hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
+puts "reset climb: [quiet_reset_climb $reset_port $reset_sync_pin $reset_rule $reset_rule_spacing $reset_climb_layers]"
 
 # The guides are made again from the same settings, since the stage database keeps the placement and not the global
 # routes.

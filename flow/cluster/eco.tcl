@@ -16,6 +16,7 @@ keep_long_nets_high $stream_ports $stream_net_layers
 hold_stream_climbs $stream_ports
 fence_stream_bands $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
+puts "reset climb: [quiet_reset_climb $reset_port $reset_sync_pin $reset_rule $reset_rule_spacing $reset_climb_layers]"
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only
 

@@ -23,6 +23,27 @@ set markers [regexp -all -line {^violation type} [read $file]]
 close $file
 report_wire_length -summary -detailed_route
 
+# the reset path's nets with their rule and wire on each layer
+set report [open $rpt.reset w]
+foreach net [reset_path_nets $reset_port $reset_sync_pin] {
+    set rule [$net getNonDefaultRule]
+    set lengths [dict create]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+        }
+    }
+    set row [list [$net getName] rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]]
+    foreach layer [lsort [dict keys $lengths]] {
+        lappend row $layer [format %.1f [ord::dbu_to_microns [dict get $lengths $layer]]]
+    }
+    puts $report $row
+}
+close $report
+
 # timing on extracted parasitics, one file for each corner
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)

@@ -15,6 +15,7 @@ keep_long_nets_high $long_net_ports $long_net_layers
 keep_long_nets_high $stream_ports $stream_net_layers
 hold_stream_climbs $stream_ports
 widen_port_nets $wide_net_ports $wide_rule $wide_rule_width $wide_rule_spacing
+puts "reset climb: [quiet_reset_climb $reset_port $reset_sync_pin $reset_rule $reset_rule_spacing $reset_climb_layers]"
 set_dont_touch [get_cells $rtl_clock_gates]
 repair_limits_only
 
@@ -39,6 +40,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_input_buffers $port_buffer
 detailed_placement
+puts "reset climb: [quiet_reset_climb $reset_port $reset_sync_pin $reset_rule $reset_rule_spacing $reset_climb_layers]"
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing

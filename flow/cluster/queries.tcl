@@ -416,3 +416,53 @@ proc restore_input_buffers {cell} {
     }
     return $count
 }
+
+# The nets from the reset port through its buffers and hold buffers to the synchronizer's first stage, in order. Fails
+# where a net of the path has more than one load or a cell on it is no buffer.
+proc reset_path_nets {port sync_pin} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set nets {}
+    while {[llength $nets] < 64} {
+        lappend nets $net
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { error "reset path: [$net getName] has [llength $loads] loads" }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {"[$inst getName]/[[$load getMTerm] getName]" eq $sync_pin} { return $nets }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { error "reset path: [$inst getName] is no buffer" }
+        set net [[$inst findITerm Y] getNet]
+    }
+    error "reset path: no synchronizer within 64 nets of $port"
+}
+
+# The reset path's nets that climb the lower row, between the upright engines' lower and upper edges, take the quiet
+# rule and keep to the climb's layers. The rule stays in the database, which the routers read, but the layers hold for
+# one session, so every routing stage gives both again, and a net that a repair has split off takes them there too.
+# A buffer that repair puts at the climb's foot leaves the rule on the short net that now feeds it, which loses it here.
+proc quiet_reset_climb {port sync_pin rule spacing layers} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $rule] eq "NULL"} {
+        create_ndr -name $rule -spacing $spacing
+    }
+    set quiet [$block findNonDefaultRule $rule]
+    set bottom [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::engine_master && [$inst getOrient] eq "R0"} {
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set top [lindex [spine_span $::engine_master] 0]
+    set names {}
+    foreach net [reset_path_nets $port $sync_pin] {
+        set box [$net getTermBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+            if {[$net getNonDefaultRule] eq $quiet} { $net setNonDefaultRule NULL }
+            continue
+        }
+        assign_ndr -ndr $rule -net [$net getName]
+        lappend names [$net getName]
+    }
+    if {![llength $names]} { error "no net of the reset path climbs the lower row" }
+    keep_nets_on_layers $layers [get_nets $names]
+    return $names
+}

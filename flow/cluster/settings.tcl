@@ -90,6 +90,18 @@ set hold_cells {*/HB*xp67_ASAP7_75t_L}
 # them to the limits in both modes. Their limits are repaired with the case analysis lifted.
 set case_ports {scan_en test_mode}
 
+# core reset
+# Only the reset's climb up the middle channel takes the quiet rule, since its neighbours there are stream climbs,
+# whose bits switch together. The hold buffers' hops along the spine are about 30 um long and lie mostly on M2 among
+# the spine's logic, where the rule widens nothing, and on M4 and M6 it would take tracks from the buses. Four times
+# the spacing on M4 to M7 keeps every other wire two free tracks away on each side. The climb keeps to M6 and M7,
+# the layers of least resistance below the grid, because the wire's own resistance sets most of the glitch.
+set reset_port rst_n
+set reset_sync_pin {u_core_reset.u_sync.stage1$_DFF_P_/D}
+set reset_rule reset_quiet
+set reset_rule_spacing {M4:M7 *4}
+set reset_climb_layers M6-M7
+
 # routing
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 set congestion_iterations 100

@@ -80,26 +80,33 @@ cluster_reset_eco,setup_slack_ns,0.014572
 cluster_reset_eco,synth_cells,11635
 cluster_reset_eco,timed_endpoints,26459
 cluster_reset_eco,wire_length_um,879958
-engine,bench_colour_end_ns,115519
-engine,bench_colour_start_ns,63884
-engine,bench_idle_end_ns,63833
-engine,bench_idle_start_ns,58833
-engine,bench_iteration_cycles,41308
+engine,bench_colour_end_ns,116159
+engine,bench_colour_start_ns,64204
+engine,bench_idle_end_ns,64153
+engine,bench_idle_start_ns,59153
+engine,bench_iteration_cycles,41564
 engine,bench_lanes,1
-engine,bench_solve_end_ns,58769
+engine,bench_rounding_beside_tie_negative,9431
+engine,bench_rounding_carries_at_127,418
+engine,bench_rounding_carries_raised,102
+engine,bench_rounding_ties_even_negative,5217
+engine,bench_rounding_ties_even_positive,5709
+engine,bench_rounding_ties_odd_negative,5036
+engine,bench_rounding_ties_odd_positive,5769
+engine,bench_solve_end_ns,59089
 engine,bench_solve_start_ns,7134
-engine,cell_area_um2,6855.92
+engine,cell_area_um2,7071.71
 engine,core_area_um2,60008.9
 engine,die_area_um2,62145.8
 engine,excepted_endpoints,0
 engine,exceptions,4
-engine,hold_slack_ns,0.008608
+engine,hold_slack_ns,0.008986
 engine,period_ns,1.25
-engine,power_mw,89.2212
-engine,setup_slack_ns,0.047512
-engine,synth_cells,34399
-engine,timed_endpoints,36288
-engine,wire_length_um,664185
+engine,power_mw,89.2484
+engine,setup_slack_ns,0.070758
+engine,synth_cells,36129
+engine,timed_endpoints,36304
+engine,wire_length_um,703554
 engine_eco,bench_colour_end_ns,115519
 engine_eco,bench_colour_start_ns,63884
 engine_eco,bench_idle_end_ns,63833

@@ -2,10 +2,10 @@ include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
 # Each gate-level run of the final netlist places it in all eight engines of the cluster
-# bench. Timed in the ECO'd engine's sign-off with the cluster's running beside it (run
-# gatesim-patience), the 48 runs of the final netlist took 208 to 2,184 s, and the four of
-# the eight-iteration random test (489 us of bench time) 1,726 to 2,184 s, beyond the
-# command's 20-minute time-out for one run. Five times that time-out, 100 minutes, is 2.7
+# bench. In the engine's sign-off (run eref-signoff-engine, with CI and a timing run beside it
+# for its first half hour), the 48 runs of the final netlist took 312 to 2,240 s, the slowest the four
+# of random seed 2 with 2 and 7 iterations (785 us of bench time, 1,643 to 2,240 s), beyond
+# the command's 20-minute time-out for one run. Five times that time-out, 100 minutes, is 2.7
 # times the slowest run.
 patience = 5
 

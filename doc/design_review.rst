@@ -92,17 +92,14 @@ C5     The specification put the result FIFO at the spine's   low       Load bit
        channel carries no result bit.
 C6     Port cells were asked for rows up to 3.24 um, above    low       Eleven rows, 0 to 2.70 um.                       repair stage of run
        the bottom margin's last row.                                                                                     cluster-channels
-C7     ``rst_n`` has stream neighbours one track away for 30  medium    Fixed on the reset ECO's top, which release 1.1  runs rst-noise (fails on
-       um in the middle channel, and neither the flow nor               is to ship; open on release 1.0.1. There, with   net960),
-       sign-off analyses crosstalk noise.                               every neighbour switching together at FF, the    signoff-cluster-reset-eco
-                                                                        climb's glitch (24.2 of its 38.1 fF coupled to   and release-1.1-run1, whose
-                                                                        load-stream wires) is 438 mV against the 368 mV  checks pass;
-                                                                        threshold of the hold buffer it drives. The      runs/reset-eco.rst
-                                                                        metal-only ECO routes the climb again with two
-                                                                        free tracks on each side: coupling 7.4 fF,
-                                                                        glitch 155 mV, least room on the path 114.7 mV
-                                                                        (net10844), and 225.6 mV at the synchronizer's
-                                                                        input in a simulation of the whole path.
+C7     ``rst_n`` has stream neighbours one track away for 30  medium    The cluster's flow routes the climb on M6 and    crosstalk estimate of run
+       um in the middle channel, and neither the flow nor               M7 with the rule ``reset_quiet``, four times     eref-checks, and ``make
+       sign-off analyses crosstalk noise. With every                    the spacing on M4 to M7, so that every other     check-rst-noise-bad``, which
+       neighbour switching together at FF, the climb's                  wire stays two free tracks away on each side.    fails on a SPEF with one net's
+       glitch was 438 mV against the 368 mV threshold of the            ``make check-rst-noise`` estimates the glitch    couplings tripled
+       hold buffer it drives (run rst-noise).                           on every net of the path and in a simulation of
+                                                                        the whole path: least room 133.1 mV, on the
+                                                                        climb.
 C8     The comment on the top's hold margin counted block     low       The margin is stated for the top's own and       flat timing of run
        paths that the top's repair cannot reach.                        boundary paths, from the reference gap found.    flat-channels
 C9     The stream pins are not in bus order along the edge,   low       Open. The positions are given by the hand-off    hand-off LEF

@@ -11,17 +11,8 @@ whole outline, so the array routes nothing across the cluster and meets it
 only at its pins and at its M9 supply straps. Ports, packets and registers
 are specified in the interface document.
 
-Every figure in this manual is of the frozen cluster, before the rounding
-ECO, unless it is marked ECO. The frozen cluster is the top with its stream
-wires in the channels around the frozen engine. It is signed off: the
-clean-checkout run ``release-1.0.1`` ended ``SIGNOFF PASS`` at the engine
-and at the cluster, and gave the same worst slacks, skews and slews as the
-checks on the same layout in run ``cluster-channels``, whose reports the
-path figures below are read from. Flat timing across both levels is that
-of the same run, on the netlists and parasitics of its sign-off runs. The
-release is the ECO'd cluster: the same top with the ECO'd engine in its
-eight places (section Rounding ECO, which gives its figures). Its pins,
-supply pins, bumps and top-level paths are those of the frozen cluster.
+Every figure in this manual is of the layout of commit d34fe55, in which
+both levels were laid out from synthesis, and names the run that made it.
 Slacks of paths through an SRAM rest on its typical-only view with a 10%
 derate and are estimates, and so is every power figure that includes the
 SRAMs.
@@ -68,13 +59,41 @@ delay changed and on one that sources a file).
 
 The engine's views, written beside them, are ``ksap_engine.gds``,
 ``.lef``, ``.v``, ``ksap_engine_<corner>.lib`` and ``.spef`` and
-``ksap_engine_<mode>.sdc``. The release's views are those of the ECO'd
-engine (``ENGINE_HANDOFF_DB``, by default ``build/engine-eco/6_1_final.odb``)
-and of the core reset ECO's top (``CLUSTER_HANDOFF_DB``, by default
-``build/cluster-reset-eco/3_final.odb``), whose eight engines the ECO'd
-views replace; make builds either database first where it is missing.
-Run ``handoff-1.0.1`` (commit e85b1a9) wrote all 22 files in 4 min 26 s
-from the databases of the release run ``release-1.0.1``.
+``ksap_engine_<mode>.sdc``. They are written from the final database of
+each level (``ENGINE_HANDOFF_DB``, by default
+``build/engine/6_1_final.odb``, and ``CLUSTER_HANDOFF_DB``, by default
+``build/cluster/6_3_final.odb``), and make builds either database first
+where it is missing. Run ``eref-handoff`` wrote all 22 files in 5 min 7 s,
+and each SDC read back equal to the project's constraints (the engine's
+1,656 lines a mode, the cluster's 1,967 in func and 1,930 in shift).
+
+Changes from release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parent that holds the views of release 1.0.1 (tag ``v1.0.1``) must take
+every view again. The outline, the blocked abstract, the ports, the pin
+groups and edges, the supply straps and bumps, the constraints and the
+port budgets are unchanged.
+
+==================  ============================================================
+Item                Change
+==================  ============================================================
+RUN                 A RUN starts with the 256-cycle exponent sweep (the
+                    specification, Exponent sweep), so it takes 256 cycles
+                    more than in release 1.0.1.
+Unloaded data       UNLOAD_X and UNLOAD_R return data computed as the
+                    specification gives it, with r and Dr rounded to nearest,
+                    ties to even, and ``E_ref`` taken as the block's largest r
+                    exponent at every Dr pass. The data can differ from
+                    release 1.0.1's after a LOAD_R that lowers the block's
+                    largest r exponent, and for r kept through a core reset.
+Timing views        New timing models, netlists, parasitics and GDS of both
+                    levels. The clock latencies are given under Clock latency.
+Pins                537 of the 640 signal pins have moved within their groups,
+                    some of them to the other layer, so the order along the
+                    edge differs. The array takes the places and the order
+                    from the new pin table.
+==================  ============================================================
 
 Pins
 ----
@@ -88,8 +107,8 @@ hand::
 It lists the 640 signal pins with their layer, the centre of the pin shape
 in um and their edge. Pins run counter-clockwise from the south-west corner,
 so the south pins are listed west to east and the west pins north to
-south. The committed table is that of the frozen layout (run
-``cluster-channels``). The supply pins are described under Power.
+south. The committed table is that of the final DEF of commit d34fe55 (run
+``eref-pins``). The supply pins are described under Power.
 
 South edge
 ~~~~~~~~~~
@@ -105,9 +124,9 @@ array takes the order from the table.
 ==========  ===================================  =====  ====================  =========  ===================
 Group       Ports                                Pins   x (um)                M5 / M7    Channel, x (um)
 ==========  ===================================  =====  ====================  =========  ===================
-West        ``ld_valid``, ``ld_data[0]`` to      172    262.812 to 280.668    99 / 73    263.088 to 274.752
+West        ``ld_valid``, ``ld_data[0]`` to      172    262.864 to 280.668    99 / 73    263.088 to 274.752
             ``ld_data[170]``
-Middle      ``ld_data[171]`` to                  172    528.252 to 551.580    101 / 71   533.952 to 545.616
+Middle      ``ld_data[171]`` to                  172    528.252 to 551.580    103 / 69   533.952 to 545.616
             ``ld_data[255]``, ``ld_ready``,
             ``res_ready``, ``res_valid``,
             ``res_data[0]`` to ``res_data[83]``
@@ -117,7 +136,8 @@ East        ``res_data[84]`` to                  172    798.876 to 817.404    98
 ==========  ===================================  =====  ====================  =========  ===================
 
 The channels lie between ``u_engine0`` and ``u_engine1``, ``u_engine1`` and
-``u_engine2``, and ``u_engine2`` and ``u_engine3``.
+``u_engine2``, and ``u_engine2`` and ``u_engine3``. Each is 11.664 um wide
+(run ``eref-channels``).
 
 West edge
 ~~~~~~~~~
@@ -137,7 +157,7 @@ The scan ports of the upper row's engines stand at the north end and those
 of the lower row at the south end. The middle group holds the APB bus,
 ``irq``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en`` and the ports of
 chains 16 and 17. ``pclk`` stands at y = 254.544 um and ``presetn`` at
-y = 250.448 um.
+y = 253.136 um.
 
 Clocks
 ------
@@ -166,78 +186,45 @@ stream registers by the mean arrival below, so that both sides of each
 stream see the same edge. The same holds for ``pclk`` and the APB
 registers, where the budgets of 5 ns leave ample room.
 
-==================================  ==========  ==========  ==========  ===================================
+==================================  ==========  ==========  ==========  =========================
 Mean clock arrival                  SS          TT          FF          Run
-==================================  ==========  ==========  ==========  ===================================
-``clk``, sign-off                   698.9 ps    557.5 ps    480.5 ps    ``cluster-channels`` (frozen)
-``pclk``, sign-off                  102.2 ps    75.3 ps     60.2 ps     ``cluster-channels`` (frozen)
-``clk``, sign-off                   689.4 ps    540.4 ps    453.0 ps    ``signoff-cluster-open``
-``pclk``, sign-off                  150.5 ps    110.6 ps    87.7 ps     ``signoff-cluster-open``
-``clk``, timing model session       650.3 ps    515.3 ps    442.0 ps    ``handoff-eco``, ECO'd engines
-``pclk``, timing model session      85.5 ps     64.3 ps     52.5 ps     ``handoff-eco``, ECO'd engines
-``clk``, model session with the     665.3 ps                            ``latency-probe``
-driving cell
-``pclk``, model session with the    103.0 ps                            ``latency-probe``
-driving cell
-``clk``, model session with the     698.9 ps                            ``latency-probe-signoff-rc``
-driving cell and sign-off's SPEF
-``pclk``, model session with the    102.2 ps                            ``latency-probe-signoff-rc``
-driving cell and sign-off's SPEF
-``clk``, model session with the     665.3 ps    525.3 ps    448.9 ps    ``latency-corners``, reset ECO's top
-driving cell
-``pclk``, model session with the    103.0 ps    75.7 ps     60.5 ps     ``latency-corners``, reset ECO's top
-driving cell
-``clk``, model session with the     698.9 ps    557.5 ps    480.5 ps    ``latency-corners``, reset ECO's top
-driving cell and sign-off's SPEF
-``pclk``, model session with the    102.2 ps    75.3 ps     60.2 ps     ``latency-corners``, reset ECO's top
-driving cell and sign-off's SPEF
-==================================  ==========  ==========  ==========  ===================================
+==================================  ==========  ==========  ==========  =========================
+``clk``, sign-off                   669.9 ps    538.6 ps    466.3 ps    ``eref-cluster-timing``
+``pclk``, sign-off                  161.0 ps    124.4 ps    105.0 ps    ``eref-cluster-timing``
+``clk``, model session              626.6 ps    501.3 ps    432.7 ps    ``eref-handoff``
+``pclk``, model session             143.0 ps    112.0 ps    95.6 ps     ``eref-handoff``
+``clk``, probe                      641.8 ps    511.3 ps    439.6 ps    ``eref-latency``
+``pclk``, probe                     159.8 ps    122.5 ps    102.7 ps    ``eref-latency``
+``clk``, probe, sign-off's SPEF     670.0 ps    538.7 ps    466.4 ps    ``eref-latency``
+``pclk``, probe, sign-off's SPEF    161.0 ps    124.5 ps    105.0 ps    ``eref-latency``
+==================================  ==========  ==========  ==========  =========================
 
 The figure to balance is the sign-off figure, because the port budgets
-count from sign-off's reference register. The model session reads the
-constraints without the clock ports' driving cell, as the models must be
-written, and times the top on its own extraction, which is the hand-off
-SPEF. Run ``latency-probe`` timed the same top at SS with the functional
-constraints as they stand, driving cell included, and read 15.0 ps more
-for ``clk`` and 17.5 ps more for ``pclk``. Run
-``latency-probe-signoff-rc`` repeated it with the parasitics that sign-off
-extracted from the same layout (run ``signoff-cluster-v2``) and read
-698.9 ps for ``clk`` and 102.2 ps for ``pclk``, sign-off's figures, and
-every one of the 5,243 ``clk`` registers then lay within 0.11 ps of
-sign-off's arrival. The remaining 33.5 ps of ``clk`` therefore comes from
-the extraction. The libraries (sign-off's modified sequential copies
-among them), the engine views, the layout, the choice of registers and
-the derate each moved the mean by less than 0.01 ps. Sign-off's
-extraction models each long wire of the upper ``clk`` tree as one
-resistor, with its ground capacitance split between the two ends and its
-coupling capacitance at the far end, where the session's extraction
-divides the wire into short pieces. On the root net ``clknet_0_clk`` one
-2,088 ohm segment then has an Elmore delay of 76.7 ps against 56.9 ps,
-and 31.7 of the 33.5 ps builds up in the first six levels of the tree,
-which cross the top. ``pclk``, whose tree is short, is hardly affected. A
-session on the hand-off SPEF therefore reads ``clk`` 33.5 ps earlier at SS
+count from sign-off's reference register. The model session, which writes
+the timing models, reads the constraints without the clock ports' driving
+cell, as the models must be written, and times the top on its own
+extraction, which is the hand-off SPEF. The probe (``make latency-probe``
+at each corner on the hand-off views) times the same top with the
+functional constraints as they stand, on its own extraction or on
+sign-off's. The driving cell adds 15.2, 10.0 and 6.9 ps to ``clk`` at SS,
+TT and FF, and 16.8, 10.5 and 7.1 ps to ``pclk``. With the parasitics of
+sign-off's extraction the probe reads sign-off's figures within 0.1 ps at
+every corner. With its own extraction it reads ``clk`` 28.2, 27.4 and 26.8
+ps earlier, and ``pclk`` 1.2, 2.0 and 2.3 ps earlier, so the gap lies in
+the extraction. Sign-off's extraction models each long wire of the upper
+``clk`` tree as one resistor, with its ground capacitance split between
+the two ends and its coupling capacitance at the far end, where the
+session's extraction divides the wire into short pieces. Sign-off's three
+SPEFs are one file, so its extraction does not follow the corner. A
+session on the hand-off SPEF therefore reads ``clk`` 27 to 28 ps earlier
 than the budgets assume.
 
-Run ``latency-corners`` (``make latency-probe`` with ``LATENCY_CORNER``
-set to each corner, on the hand-off views of the reset ECO's top, whose
-clock tree is the signed-off top's) measured the same at TT and FF. With
-sign-off's SPEF the session reads sign-off's figures at every corner
-(557.5 and 480.5 ps for ``clk``, 75.3 and 60.2 ps for ``pclk``); with its
-own extraction it reads ``clk`` 32.2 ps earlier at TT and 31.6 ps earlier
-at FF (33.6 ps at SS), and ``pclk`` within 0.4 ps. The driving cell adds
-10.0 ps at TT and 6.9 ps at FF (15.0 ps at SS). Sign-off's three SPEFs of
-that level (run ``signoff-cluster-reset-eco-record``) are the same file, so
-its extraction does not follow the corner, and the gap changes with the
-cells' delays only. A session on the hand-off SPEF therefore reads ``clk``
-32 to 34 ps earlier than the budgets assume, at every corner. The release's sign-off figures are those of the ECO'd cluster
-below.
-
-The cluster's own port registers lie within 14.5, 16.6 and 19.6 ps of the
-``clk`` mean at SS, TT and FF, against a sign-off bar of 62.5 ps, and the
-``pclk`` port registers within 4.5 ps (run ``cluster-channels``). Over the
-registers of both levels, ``clk`` arrives from 642.6 to 713.6 ps at SS and
-from 417.5 to 500.2 ps at FF, a skew of 71.0 and 82.7 ps against the
-specification's 100 ps (run ``flat-v1``).
+The cluster's own ``clk`` port registers lie within 10.9, 9.3 and 8.9 ps
+of the mean at SS, TT and FF, against a sign-off bar of 62.5 ps, and the
+``pclk`` port registers within 2.5 ps (run ``eref-cluster-timing``). Over
+the registers of both levels, ``clk`` arrives from 620.0 to 690.8 ps at SS
+and from 405.2 to 477.9 ps at FF, a skew of 70.8 and 72.7 ps against the
+specification's 100 ps (run ``eref-checks``).
 
 Port budgets
 ------------
@@ -281,26 +268,24 @@ checked. ``test_mode`` and ``scan_en`` are held by case analysis in both
 modes, so a change of either is not timed. The shift mode is given under
 Scan.
 
-=================================================  ========================  ======================
-Figure                                             Value                     Run
-=================================================  ========================  ======================
-Setup, func, SS, ``res_ready`` to the result FIFO  +0.0146 ns                ``cluster-channels``
-Output setup, func, SS (``res_data[84]``)          +0.150 ns                 ``cluster-channels``
-Hold, func, FF, worst of the top                   +0.0284 ns                ``cluster-channels``
-Output hold, func, FF (``apb_rdata[21]``)          +0.0465 ns                ``cluster-channels``
-Slew over 0.32 ns, any corner                      no pin                    ``cluster-channels``
-Setup, func, SS, both levels                       +0.0315 ns                ``flat-v1``
-Hold, func, SS and FF, both levels                 +0.0232 and +0.0086 ns    ``flat-v1``
-=================================================  ========================  ======================
+=================================================  ============================  =======================
+Figure                                             Value                         Run
+=================================================  ============================  =======================
+Setup, func, SS, ``res_ready`` to the result FIFO  +0.0175 ns                    ``eref-cluster-timing``
+Output setup, func, SS (``res_data[253]``)         +0.141 ns                     ``eref-cluster-timing``
+Hold, func, FF, worst of the top                   +0.0251 ns                    ``eref-cluster-timing``
+Output hold, func, FF (``apb_rdata[1]``)           +0.0359 ns                    ``eref-cluster-timing``
+Slew over 0.32 ns, any corner                      no pin (worst 0.284 ns)       ``eref-cluster-timing``
+Setup SS and hold FF, both levels, both modes      +0.0172 and +0.0090 ns        ``eref-checks``
+=================================================  ============================  =======================
 
 Sign-off times the cluster with the engines as timing models, and its
 reference register is one of the top's. Flat timing links both levels'
 netlists with their parasitics and picks the reference among the engines'
 registers too. The two references need not arrive together, and the top's
-hold repair keeps 30 ps in hand for the difference. The worst setup path
-of both levels ends at the result FIFO, like the top's worst from
-``res_ready``, so the input budget of the result stream is the one nearest
-its limit.
+hold repair keeps 30 ps in hand for the difference. The top's worst setup
+path starts at ``res_ready``, so the input budget of the result stream is
+the one nearest its limit.
 
 Latencies
 ---------
@@ -311,18 +296,18 @@ which it is high, whatever arrived in the cycle before, so the array can
 send a beat in every such cycle. ``res_ready`` may stay low for any time,
 and no beat is lost.
 
-=========================================================  =======================  ==========================
-Figure                                                     Value                    Run
-=========================================================  =======================  ==========================
-Turnaround, last Dr write to the first x or r write        26 cycles (limit 28)     ``checks-v1``
-Turnaround, ECO'd engine (ECO)                             26 cycles                ``checks-eco-v1``
-Iteration on the bench workload                            41,308 cycles, 0.960 of  ``signoff-cluster-open``
-                                                           the budget of 43,036
-Iteration on the bench workload, ECO'd RTL (ECO)           41,308 cycles            ``eco-so-bench``
-``ld_ready`` after the end of ``rst_n``                    at most 32 cycles        interface document, Resets
-APB access                                                 about six ``pclk``       interface document, APB
-                                                           cycles                   registers
-=========================================================  =======================  ==========================
+=========================================================  ============================  ==========================
+Figure                                                     Value                         Run
+=========================================================  ============================  ==========================
+Exponent sweep at the start of each RUN                    256 cycles                    specification, Exponent
+                                                                                         sweep
+Turnaround, last Dr write to the first x or r write        26 cycles (limit 28)          ``eref-checks``
+Iteration on the bench workload                            41,564 cycles, 0.966 of the   ``eref-signoff-engine``
+                                                           budget of 43,036
+``ld_ready`` after the end of ``rst_n``                    at most 32 cycles             interface document, Resets
+APB access                                                 about six ``pclk``            interface document, APB
+                                                           cycles                        registers
+=========================================================  ============================  ==========================
 
 Resets
 ------
@@ -353,13 +338,14 @@ the interface document, Resets.
 Under ``test_mode`` both synchronized resets are held released.
 
 The core reset climbs the middle channel beside load-stream wires, and
-neither the flow nor sign-off analyses crosstalk noise, so ``make
-check-rst-noise`` estimates it at FF with every neighbour switching
-together. On the top of release 1.0.1 the glitch at the top of the climb
-reaches 438 mV, above the 368 mV threshold of the hold buffer there (run
-``rst-noise``), and the array should keep the load stream quiet while
-``rst_n`` is released. The top of the core reset ECO (section Core reset
-ECO) closes this with 114.7 mV of room on every net of the path.
+neither the router nor sign-off analyses crosstalk noise. The cluster's
+flow therefore routes the climb on M6 and M7 with the rule
+``reset_quiet``, four times the spacing on M4 to M7, so that every other
+wire stays two free tracks away on each side. ``make check-rst-noise``
+estimates the glitch at FF with every neighbour switching together, and
+the least room on the reset's path is 133.1 mV, on the climb, and the
+simulation of the whole path gives 124.0 mV high-going and 155.8 mV
+low-going at the synchronizer's input (run ``eref-checks``).
 
 Power
 -----
@@ -372,10 +358,9 @@ the full height of the die and carry the supply in. The M8 straps run
 across it and appear as pins only where they meet the west and east edges,
 as do the straps of M5 to M7 and the rails of M1 and M2 at the edges that
 they reach. Every M8 and M9 strap is 1.6 um wide, and each supply has one
-every 10.8 um on both layers. The shapes are the same in the frozen
-layout's DEF and in the abstracts of ``build/handoff-dev`` and of run
-``handoff-eco`` (1,533 shapes each, compared). In the tables
-below ``k``, ``i`` and ``j`` count from 0.
+every 10.8 um on both layers. The abstract of run ``eref-handoff`` holds
+1,532 shapes for each supply. In the tables below ``k``, ``i`` and ``j``
+count from 0.
 
 =======  ===========================================  ===========================================
 Net      M9 straps, centres (um)                      M8 straps, centres (um)
@@ -404,30 +389,27 @@ IR drop
 ~~~~~~~
 
 The specification's limit of 3% a rail is shared out as 1% inside the
-engine and 2% in the top, because the two drops add. Both analyses are
-static, with ideal supplies at the bump points (for the engine, over its
-M6 pin straps), and count every SRAM active at 2.0 mW a 256x128 macro and
-1.0 mW a 256x32 macro. The top counts each engine at the power of the
-engine's own run. Any drop above the M9 straps, in the bumps, the package
-or the array's grid, lies outside these figures and belongs to the array's
-own budget. An array that feeds the straps elsewhere than at the bump
-points above must analyse the drop again.
+engine and 2% in the top, because the two drops add, and the cluster's
+drop is the sum of the two levels'. Both analyses are static, with ideal
+supplies at the bump points (for the engine, over its M6 pin straps), and
+count every SRAM active at 2.0 mW a 256x128 macro and 1.0 mW a 256x32
+macro. The top counts each engine at the power of the engine's own run.
+Any drop above the M9 straps, in the bumps, the package or the array's
+grid, lies outside these figures and belongs to the array's own budget.
+An array that feeds the straps elsewhere than at the bump points above
+must analyse the drop again.
 
-=========  =====  ====================  ====================  ==========================
-Level      Share  VDD                   VSS                   Run
-=========  =====  ====================  ====================  ==========================
-Engine     1%     0.54% (3.8 mV)        0.63% (4.44 mV)       ``make-signoff-v1``
-Top        2%     1.43% (10.0 mV)       1.47% (10.3 mV)       ``make-signoff-v1``
-Cluster    3%     1.97%                 2.10%                 sum of the two
-ECO'd      1%     0.54% (3.81 mV)       0.63% (4.39 mV)       ``signoff-engine-eco-v1``
-engine
-ECO'd      2%     1.44% (10.1 mV)       1.48% (10.3 mV)       ``signoff-cluster-eco-v1``
-top
-=========  =====  ====================  ====================  ==========================
+=========  =====  ==============================================  ==========================
+Level      Share  Drop, VDD / VSS                                 Run
+=========  =====  ==============================================  ==========================
+Engine     1%     0.58% (4.08 mV) / 0.61% (4.30 mV)               ``eref-signoff-engine``
+Top        2%     1.43% (10.0 mV) / 1.47% (10.3 mV)               ``eref-signoff-cluster``
+=========  =====  ==============================================  ==========================
 
-On the bench workload at TT the frozen cluster draws 715.9 mW, 713.8 mW of
-it in the eight engines (run ``make-signoff-v1``). The engines' figure
-includes their SRAMs' typical-only power, so it is an estimate.
+On the bench workload at TT the cluster draws 716.1 mW, 714.0 mW of it in
+the eight engines (run ``eref-signoff-cluster``). The
+engines' figure includes their SRAMs' typical-only power, so it is an
+estimate.
 
 Scan
 ----
@@ -441,16 +423,15 @@ chain inverts the data at each stage. No chain mixes clocks.
 ================  ====================================  ======  =======  =================================
 Chain             Ports                                 Clock   Flops    Registers
 ================  ====================================  ======  =======  =================================
-``2k``            ``scan_in[2k]``, ``scan_out[2k]``     clk     3,582    ``u_engine<k>``, its chain 0
-``2k + 1``        ``scan_in[2k + 1]``,                  clk     3,582    ``u_engine<k>``, its chain 1
+``2k``            ``scan_in[2k]``, ``scan_out[2k]``     clk     3,584    ``u_engine<k>``, its chain 0
+``2k + 1``        ``scan_in[2k + 1]``,                  clk     3,584    ``u_engine<k>``, its chain 1
                   ``scan_out[2k + 1]``
 16                ``scan_in[16]``, ``scan_out[16]``     clk     5,243    the top's ``clk`` registers
 17                ``scan_in[17]``, ``scan_out[17]``     pclk    73       the top's ``pclk`` registers
 ================  ====================================  ======  =======  =================================
 
-Here ``k`` is 0 to 7. The lengths are those of the shift simulation of run
-``checks-freeze``, and the frozen layout's stitch report gives the same
-lengths for chains 16 and 17.
+Here ``k`` is 0 to 7. The lengths are those of the stitch reports of both
+levels' layouts at commit d34fe55.
 
 ``test_mode`` holds both reset synchronizers' outputs released, so that a
 capture keeps the scan state, and reaches no logic in the engines.
@@ -466,122 +447,33 @@ every output. The longest chain, 16, takes 5,243 shifts, 52.4 us at 10 ns.
 No mode times a capture cycle, because the functional mode holds
 ``test_mode`` at 0 and the shift mode holds ``scan_en`` at 1.
 
-=================================================  =====================  ======================
-Figure                                             Value                  Run
-=================================================  =====================  ======================
-Shift simulation, all 18 chains                    0 errors               ``checks-v1``
-Setup, shift, SS                                   +0.341 ns              ``cluster-channels``
-Output setup, shift, SS (``scan_out[7]``)          +1.884 ns              ``cluster-channels``
-Hold, shift, FF                                    +0.0284 ns             ``cluster-channels``
-Scan ports, setup shift SS, both levels            +1.659 ns              ``flat-v1``
-Scan ports, hold FF, both levels, both modes       +0.033 ns              ``flat-v1``
-=================================================  =====================  ======================
-
-The shift simulation ran again on the final netlists of the frozen layout
-(run ``checks-channels``), through all 18 chains with 0 errors. It has not
-run on the ECO'd engine's netlist.
-
-Rounding ECO
-------------
-
-After the frozen cluster, the rescaling of r and Dr in the engine changed
-from truncation to round-to-nearest-even (the specification, Rounding
-change). This is what the array sees of it:
-
-* UNLOAD_R returns rounded r. x keeps truncation, but its values follow
-  from the rounded r and Dr through alpha, so the data of both unloads can
-  differ from the frozen cluster's, and a reference model of the array must
-  round the same way.
-* When a rounded mantissa reaches 2^15, the site's exponent is raised by
-  one and all 24 values are shifted and rounded again. At exponent 127 the
-  values saturate instead.
-* The dot products take the rounded Dr.
-* The turnaround stays at 26 cycles and the iteration at 41,308 cycles.
-
-The change was made as an ECO on the signed-off engine, with the top
-unchanged. These are its figures (ECO), from the clean-checkout release
-run ``release-1.0.1`` (commit e85b1a9), which gave the figures of every
-earlier whole run:
-
-===================================  ===========================  ===========================
-Figure                               Signed off engine            ECO'd engine
-===================================  ===========================  ===========================
-Verdict, under --release             SIGNOFF PASS, 28 checks      SIGNOFF PASS, 29 checks
-Instances added, removed, resized                                 2,582, 62, 0
-Changed share of 44,649 placed                                    5.92% (limit 8%)
-Outline, pins, pin order, placement                               kept (frozen check)
-Setup, func, SS                      +0.0475 ns                   +0.0502 ns
-Hold, func, SS / FF                  +0.0232 / +0.0086 ns         +0.0227 / +0.0089 ns
-Engine clock latency, sign-off, SS   328.8 ps                     330.2 ps
-Engine clock latency, slow view      308.7 ps                     311.1 ps
-Port skew                            36.8 ps                      37.6 ps
-Power, workload (estimate)           89.22 mW                     89.45 mW
-Turnaround                           26 cycles                    26 cycles
-===================================  ===========================  ===========================
-
-The engine's slacks are taken over paths through the SRAMs too, so they are
-estimates.
-
-The ECO'd cluster keeps the signed-off top's DEF unchanged and takes the
-ECO'd engine's views and GDS in all eight places. Its pin table, generated
-again from its DEF, equals ``doc/cluster_pins.csv`` in every row, and the
-supply pins and bumps are those above. Its configuration has no frozen
-table, since the ECO is judged at the engine, where it was made. In run
-``release-1.0.1`` both the frozen and the ECO'd cluster ended ``SIGNOFF
-PASS`` under the release bars:
-
-===================================  ===========================  ===========================
-Figure                               Frozen cluster               ECO'd cluster
-===================================  ===========================  ===========================
-Verdict, under --release             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks
-Setup / hold, sign-off               +0.0146 / +0.0284 ns         +0.0146 / +0.0284 ns
-Mean ``clk`` arrival, SS/TT/FF       698.9 / 557.5 / 480.5 ps     698.9 / 557.5 / 480.5 ps
-Mean ``pclk`` arrival, SS/TT/FF      102.2 / 75.3 / 60.2 ps       102.2 / 75.3 / 60.2 ps
-Port skew                            19.6 ps                      19.6 ps
-IR drop, top, VDD / VSS              1.43% / 1.47%                1.44% / 1.48%
-Power, workload at TT (estimate)     715.9 mW                     717.8 mW
-Flat setup, SS / TT                  +0.0315 / +0.2117 ns         +0.0289 / +0.2116 ns
-Flat hold, FF / TT                   +0.0086 / +0.0155 ns         +0.0089 / +0.0152 ns
-Core skew, FF                        82.7 ps                      82.8 ps
-Idle ratio (estimate)                7.6%                         8.6%
-Turnaround                           26 cycles                    26 cycles
-===================================  ===========================  ===========================
-
-Every figure is of run ``release-1.0.1``, whose own checks ran on the
-sign-off runs' netlists and parasitics. The clock latency that a parent
-must balance is therefore the same for the release as for the
-frozen cluster, 698.9 ps for ``clk`` at SS. The idle ratio rose by a point,
-through leakage of the SLVT cells that the ECO's repair put into the
-rescaling unit (runs ``idle-frozen-views`` and ``idle-eco-views``).
-
-Core reset ECO
---------------
-
-A metal-only ECO on the signed-off top routes the core reset's 241 um
-climb of the middle channel (net ``net960``) again, with four times the
-spacing on M4 to M7, so that every other wire stays two free tracks away
-on each side (``runs/reset-eco.rst``). No cell, pin, port, supply,
-clock tree wire or other net changed, and M8 and M9 keep every shape, so
-the abstract, the netlist, the pin table and the bumps are those above.
-The timing models and parasitics are written again from the new top,
-and differ only in that net: its load on the repeater fell from 35.7 to
-29.0 fF. The reset's glitch at FF fell from 438 to 155 mV at the top of
-the climb, and the least room on the path is 114.7 mV. Sign-off of the
-new level (run ``signoff-cluster-reset-eco``) gave the ECO'd cluster's
-slacks, skews, slews and IR drop unchanged, and its own checks gave the
-same flat timing, core skew, idle ratio, turnaround and scan shift. A
-parent needs no change for it. The release that ships this top is 1.1,
-which is not made yet: in its first clean-checkout run
-(``release-1.1-run1``, ``runs/release-1.1-run1.rst``) this top ended
-``SIGNOFF PASS`` under the release bars with the same figures, and its
-own checks and the crosstalk estimate passed, but the run gave no verdict
-for the frozen engine. Until 1.1 is made, the views of release 1.0.1 are
-the released ones.
+=================================================  ============================  ======================
+Figure                                             Value                         Run
+=================================================  ============================  ======================
+Shift simulation, all 18 chains                    0 errors                      ``eref-checks``
+Setup, shift, SS                                   +0.394 ns                     ``eref-cluster-timing``
+Output setup, shift, SS (``scan_out[7]``)          +1.812 ns                     ``eref-cluster-timing``
+Hold, shift, FF                                    +0.0251 ns                    ``eref-cluster-timing``
+=================================================  ============================  ======================
 
 Engine partition
 ----------------
 
-This section is for work on the top inside the cluster.
+This section is for work on the top inside the cluster. The engine is
+259.2 by 239.76 um.
+
+=========================================  ===========================  ===========================
+Figure                                     Value                        Run
+=========================================  ===========================  ===========================
+Placed cells, SLVT share                   46,264, 4.1%                 layout of f4c9060
+Setup / hold, the layout's own timing      +0.065 / +0.009 ns           layout of f4c9060
+Clock arrival, timing views, SS / TT / FF  308.7 / 233.5 / 191.4 ps     layout of f4c9060
+Sign-off                                   SIGNOFF PASS, 28 checks      ``eref-signoff-engine``
+Setup, SS / hold, FF, sign-off             +0.0708 / +0.0090 ns         ``eref-signoff-engine``
+Clock arrival, sign-off, SS / TT / FF      323.3 / 244.1 / 199.1 ps     ``eref-signoff-engine``
+Port skew, SS / TT / FF                    37.0 / 37.8 / 39.1 ps        ``eref-signoff-engine``
+Power, workload at TT (estimate)           89.25 mW                     ``eref-signoff-engine``
+=========================================  ===========================  ===========================
 
 Pins
 ~~~~
@@ -613,13 +505,18 @@ constraints give half the clock period to each side of the boundary. An
 input may arrive up to 625 ps after the mean clock arrival at the engine's
 registers, and an output leaves at most 625 ps after it. The top's
 broadcast and result-chain stages beside each engine meet the other half.
+Flat timing across both levels gives +0.2991 ns of setup at SS and
++0.0735 ns of hold at FF into the engines, and +0.0514 and +0.0816 ns out of
+them, on these paths (run ``eref-checks``).
 
-=========================================  =====================  ==================
-Figure, both levels                        Value                  Run
-=========================================  =====================  ==================
-Into the engines, setup SS / hold FF       +0.217 / +0.081 ns     ``flat-v1``
-Out of the engines, setup SS / hold FF     +0.084 / +0.079 ns     ``flat-v1``
-=========================================  =====================  ==================
+Exponent sweep
+~~~~~~~~~~~~~~
+
+A RUN starts with the exponent sweep. The sequencer reads exponent words 0
+to 255, one a cycle, and the block reference exponent ``E_ref`` is set to
+-128 in the sweep's first cycle and raised by each word's r exponent three
+cycles after its read. The last word is in by the third cycle of the first
+Dr pass, inside its prologue.
 
 Dr pass
 ~~~~~~~
@@ -656,8 +553,8 @@ Cycle    Action
 26       x word 0 of site 0 is written
 =======  =====================================================================
 
-The turnaround is therefore 26 cycles, against the limit of 28, and run
-``checks-freeze`` measured 26 cycles at one lane.
+The turnaround is therefore 26 cycles, against the limit of 28. The
+measured figure is given under Latencies.
 
 Update pass
 ~~~~~~~~~~~

@@ -118,3 +118,21 @@ ci-clone-1.1-run1,ed79617,both,CI,,,,,,,".ci/run in a fresh clone with an empty 
 release-1.1-engine-by-hand-2,d97a67b,engine,sign-off,0.0475,,0.0086,,0,62146,"make signoff-engine SIGNOFF_FLAGS=--release in the build of release-1.1-run1 at normal priority, 07:25:21 to 08:34:16 UTC beside CI for 26 min: SIGNOFF PASS engine, 28 checks; gatesim 24 of 24 in 3,603 s, slowest run 1,143 s of 6,000 s; IR 0.63%; port skew 36.8 ps; power 89.22 mW (estimate); a second call, not part of the release call's verdict"
 release-1.1-cluster-by-hand,d97a67b,cluster,sign-off,0.0146,,0.0284,,0,582675,"make signoff-cluster SIGNOFF_FLAGS=--release in the build of release-1.1-run1, alone, 08:34:26 to 09:38:29 UTC: SIGNOFF PASS cluster, 29 checks, levels reading the engine's report of release-1.1-engine-by-hand-2; IR 1.47%; port skew 19.6 ps; power 715.9 mW (estimate); slowest gate-level run 133 s; a third call, not part of the release call's verdict"
 release-1.1-frozen-checks,d97a67b,both,own checks,0.0315,,0.0086,,,,"make -k signoff-checks in the build of release-1.1-run1 after release-1.1-cluster-by-hand, about 7 min: flat setup +0.0315 SS / +0.2117 TT, hold +0.0232 / +0.0155 / +0.0086 ns, misses none; skew 71.0 / 75.8 / 82.7 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 7.6% (estimate); a later call"
+eref-tests-before,abd757b,both,bench,,,,,,,"signoff run --only design,bench at each level on the RTL before the E_ref repair (86f69de) with the new test: reference_exponent fails as predicted, shares -0.175 / -127.1 / 0.000 with ZERO_NORM set at gaps 7 / 8 / 9 and 0.806 to 0.861 after the core reset, controls 1.00000; every other run passes"
+eref-rtl-bench,c2a674f,both,bench,,,,,,,"signoff run --only design,bench at each level with the repaired RTL: engine 15 of 15, cluster 16 of 16; every reference_exponent share 1.00000, ZERO_NORM clear; iteration 41,564 cycles (0.966); model self-test PASS; turnaround 26 cycles"
+reset-rule-trial,d34fe55,cluster,layout,0.0041,,0.0241,,0,,"cluster flow with the reset's quiet rule around the engine of the rounding RTL only, in a worktree; signoff --only timing passes (func SS setup +0.0041, FF hold +0.0241 ns); crosstalk estimate PASS, least room 102.1 mV (spine hop), climb 213.4 mV; check-rst-noise-bad fails as it must (-9.6 mV); without the rule 182.1 mV"
+eref-signoff-engine-1,c2a674f,engine,sign-off,,,,,,,"make signoff-engine SIGNOFF_FLAGS=--record, stopped by hand at 17:52 UTC after electrical failed: 17 pins over 0.32 ns at SS in both modes, the inputs of 16 scan_en tree buffers driven by one BUFx4 across half the engine (worst 0.393 ns); every group before it passed (mutants 2 of 2); no verdict"
+eref-scan-en-electrical,f4c9060,engine,sign-off checks,0.0708,,0.0090,,,,"engine rebuilt from synthesis with the scan_en tree of few loads and BUFx12f above its first level, in a worktree: signoff --only parasitics,electrical,slack PASS, electrical 13 of 13, worst slew 0.285 ns"
+eref-engine-layout,f4c9060,engine,final,0.065,0.000,0.009,,0,62146,"make engine-views from an empty build: 46,264 cells, SLVT 4.1%, scan_en tree of 6 levels; byte-identical DEF in the working build and in a worktree"
+eref-cluster-layout,d34fe55,cluster,final,0.023,0.000,0.029,,0,582675,"make cluster-gds around the repaired engine: 35,994 cells, SLVT 5.0%; the climb net10966 takes reset_quiet with 243.4 um of M7 and 19.9 um of M6"
+ci-clone-eref,d34fe55,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, beside the engine's sign-off: pass, 32 min 46 s; engine floorplan 52.01% utilization; mutants 2 of 2 at both levels, survivors 14 (engine) and 97, 101, 107 (cluster controls)"
+eref-signoff-engine,f4c9060,engine,sign-off,0.0708,,0.0090,,0,62146,"make signoff-engine SIGNOFF_FLAGS=--record, 18:03 to 19:56 UTC (114 min; CI and a timing run beside it for its first half hour): SIGNOFF PASS engine, 28 checks; IR 0.61% VSS / 0.58% VDD; port skew 39.1 ps; power 89.25 mW (estimate); gatesim 24 of 24 in 5,453 s, slowest run 2,240 s of 6,000 s; coverage 99.29% lines, 99.11% branches"
+eref-slvt,f4c9060,engine,final,,,,,,,"python3 checks/engine_slvt.py on the engine's final DEF: 4.05% SLVT (1,874 of 46,275), limit 35%"
+eref-cluster-timing,d34fe55,cluster,sign-off checks,0.0175,,0.0251,,,,"signoff run --only timing -j 4 on the working build: 8 of 8 groups pass; func setup SS +0.0175 (res_ready to the result FIFO), hold FF +0.0251 ns; shift setup SS +0.394 ns; mean clk 669.9 / 538.6 / 466.3 ps, pclk 161.0 / 124.4 / 105.0 ps (SS / TT / FF); port skew 10.9 / 9.3 / 8.9 ps; no slew over 0.32 ns"
+eref-channels,d34fe55,cluster,final,,,,,,,"make cluster-channels: six channels of 11.664 um (limit 12), 1,548 repeaters, no other cell"
+eref-handoff,d34fe55,both,hand-off,,,,,,,"make handoff: 22 views, every SDC equal to its read-back (engine 1,656 lines a mode, cluster 1,967 and 1,930); model session clk 626.6 / 501.3 / 432.7 ps"
+eref-latency,d34fe55,cluster,hand-off,,,,,,,"make latency-probe at each corner: own extraction clk 641.8 / 511.3 / 439.6 ps, on sign-off's SPEF 670.0 / 538.7 / 466.4 ps (sign-off's within 0.1 ps), a gap of 28.2 / 27.4 / 26.8 ps; pclk within 1.5 ps"
+eref-formal,f4c9060,engine,proofs,,,,,,,"sby -f --prefix build/formal/mutants formal/mutants.sby TASK on the repaired RTL: x_exponent PASS (557 s); dot_start_alone and x_exponent_alone fail as they must; root_gate_step: the induction step passes (48 min 38 s, sby status UNKNOWN since the task runs no base case); root_gate_base not run"
+eref-pins,d34fe55,cluster,final,,,,,,,"python3 checks/pin_table.py on the cluster's final DEF, written to doc/cluster_pins.csv: 640 pins, 97 rows as in release 1.0.1, 537 moved within their groups"
+eref-signoff-cluster,1a85cc7,cluster,sign-off,0.0175,,0.0251,,0,582675,"make signoff-cluster SIGNOFF_FLAGS=--record after eref-signoff-engine, 19:56 to 21:09 UTC (73 min; the own checks beside it for its last 15 min): SIGNOFF PASS cluster, 29 checks, levels reading the engine's report; IR 1.43% VDD / 1.47% VSS; port skew 10.9 ps; power 716.07 mW (estimate); gatesim 24 of 24 in 759 s, slowest run 314 s of 2,400 s"
+eref-checks,1a85cc7,both,own checks,0.0172,,0.0090,,,,"make -k target-checks check-flat-timing check-idle-ratio check-rst-noise on the sign-off runs eref-signoff-engine and eref-signoff-cluster, once the cluster's parasitics were written: flat setup +0.0172 SS / +0.2052 TT, hold +0.0224 / +0.0138 / +0.0090 ns, misses none; skew 70.8 / 68.3 / 72.7 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.1% (estimate); crosstalk PASS, least room 133.1 mV (net10966, the climb), whole path 124.0 / 155.8 mV"

@@ -1,26 +1,33 @@
 name,figure,value
-cluster,bench_colour_end_ns,115519
-cluster,bench_colour_start_ns,63884
-cluster,bench_idle_end_ns,63833
-cluster,bench_idle_start_ns,58833
-cluster,bench_iteration_cycles,41308
+cluster,bench_colour_end_ns,116159
+cluster,bench_colour_start_ns,64204
+cluster,bench_idle_end_ns,64153
+cluster,bench_idle_start_ns,59153
+cluster,bench_iteration_cycles,41564
 cluster,bench_lanes,1
-cluster,bench_solve_end_ns,58769
+cluster,bench_rounding_beside_tie_negative,9431
+cluster,bench_rounding_carries_at_127,418
+cluster,bench_rounding_carries_raised,102
+cluster,bench_rounding_ties_even_negative,5217
+cluster,bench_rounding_ties_even_positive,5709
+cluster,bench_rounding_ties_odd_negative,5036
+cluster,bench_rounding_ties_odd_positive,5769
+cluster,bench_solve_end_ns,59089
 cluster,bench_solve_start_ns,7134
-cluster,cell_area_um2,4500.88
+cluster,cell_area_um2,4487.71
 cluster,core_area_um2,582675
 cluster,die_area_um2,582675
 cluster,excepted_endpoints,464
 cluster,exceptions,18
-cluster,hold_slack_ns,0.028354
-cluster,iteration_ratio,0.959848
+cluster,hold_slack_ns,0.025123
+cluster,iteration_ratio,0.965796
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,715.909
-cluster,setup_slack_ns,0.014562
-cluster,synth_cells,11635
+cluster,power_mw,716.071
+cluster,setup_slack_ns,0.0175
+cluster,synth_cells,11634
 cluster,timed_endpoints,26459
-cluster,wire_length_um,879941
+cluster,wire_length_um,883064
 cluster_eco,bench_colour_end_ns,115519
 cluster_eco,bench_colour_start_ns,63884
 cluster_eco,bench_idle_end_ns,63833

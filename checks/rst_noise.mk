@@ -14,11 +14,13 @@ check-rst-noise: checks/rst_noise.py checks/rst_noise_slew.tcl
 
 .PHONY: check-rst-noise
 
-# The check on a bad input: the sign-off SPEF with the couplings of the net into the synchronizer tripled. It must
+# The check on a bad input: the sign-off SPEF with the couplings of the net into the synchronizer multiplied by five. It must
 # fail, and its whole-path part must be among the findings. The net is found by the pin it drives, since its name
 # changes with each layout.
 RST_NOISE_BAD_LOAD ?= u_core_reset.u_sync.stage1*:D
-RST_NOISE_BAD_FACTOR ?= 3
+# On the layout of d34fe55 that net couples 4.2 fF, and three times that still leaves 55.9 mV of room, a
+# pass; five times leaves -28.9 mV.
+RST_NOISE_BAD_FACTOR ?= 5
 
 check-rst-noise-bad: checks/rst_noise.py checks/rst_noise_bad_spef.py checks/rst_noise_slew.tcl
 	mkdir -p $(RST_NOISE_BUILD)/bad/parasitics $(RST_NOISE_BUILD)/bad/layout

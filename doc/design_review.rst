@@ -96,7 +96,7 @@ C7     ``rst_n`` has stream neighbours one track away for 30  medium    The clus
        um in the middle channel, and neither the flow nor               M7 with the rule ``reset_quiet``, four times     eref-checks, and ``make
        sign-off analyses crosstalk noise. With every                    the spacing on M4 to M7, so that every other     check-rst-noise-bad``, which
        neighbour switching together at FF, the climb's                  wire stays two free tracks away on each side.    fails on a SPEF with one net's
-       glitch was 438 mV against the 368 mV threshold of the            ``make check-rst-noise`` estimates the glitch    couplings tripled
+       glitch was 438 mV against the 368 mV threshold of the            ``make check-rst-noise`` estimates the glitch    couplings multiplied by five
        hold buffer it drives (run rst-noise).                           on every net of the path and in a simulation of
                                                                         the whole path: least room 133.1 mV, on the
                                                                         climb.

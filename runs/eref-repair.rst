@@ -118,7 +118,10 @@ unknown control of 349 (RTL) or of 43 (netlist) after a four-state reset;
 0 scan-shift errors over 18 + 2 chains; idle ratio 8.1% (estimate). The
 crosstalk estimate on the core reset passed with 133.1 mV of least room,
 on the climb (11.7 fF of coupling), and 124.0 / 155.8 mV at the
-synchronizer's input in the whole path's simulation.
+synchronizer's input in the whole path's simulation. On this layout the
+bad-input check needed five times the couplings of the net into the
+synchronizer (4.2 fF) to fail, with -28.9 mV of room: three times still
+left 55.9 mV, a pass (run ``eref-rst-noise-bad``).
 
 CI (``.ci/run`` in a fresh clone of d34fe55 with an empty HOME, run
 ``ci-clone-eref``) passed in 32 min 46 s beside the engine's sign-off.

@@ -137,3 +137,4 @@ eref-pins,d34fe55,cluster,final,,,,,,,"python3 checks/pin_table.py on the cluste
 eref-signoff-cluster,1a85cc7,cluster,sign-off,0.0175,,0.0251,,0,582675,"make signoff-cluster SIGNOFF_FLAGS=--record after eref-signoff-engine, 19:56 to 21:09 UTC (73 min; the own checks beside it for its last 15 min): SIGNOFF PASS cluster, 29 checks, levels reading the engine's report; IR 1.43% VDD / 1.47% VSS; port skew 10.9 ps; power 716.07 mW (estimate); gatesim 24 of 24 in 759 s, slowest run 314 s of 2,400 s"
 eref-checks,1a85cc7,both,own checks,0.0172,,0.0090,,,,"make -k target-checks check-flat-timing check-idle-ratio check-rst-noise on the sign-off runs eref-signoff-engine and eref-signoff-cluster, once the cluster's parasitics were written: flat setup +0.0172 SS / +0.2052 TT, hold +0.0224 / +0.0138 / +0.0090 ns, misses none; skew 70.8 / 68.3 / 72.7 ps; turnaround 26; 0 of 349 and 0 of 43 unknown controls; scan 18 + 2 chains, 0 errors; idle 8.1% (estimate); crosstalk PASS, least room 133.1 mV (net10966, the climb), whole path 124.0 / 155.8 mV"
 eref-rst-noise-bad,d34fe55,cluster,own checks,,,,,,,"make check-rst-noise-bad on eref-signoff-cluster's SPEF: with the couplings of the net into the synchronizer (net11935, 4.2 fF) tripled the estimate still passes with 55.9 mV of room, so the target failed; with five times them it fails, whole path included (-28.9 mV), and the target passes; RST_NOISE_BAD_FACTOR is now 5"
+ci-clone-eref-final,bdfc0a9,both,CI,,,,,,,".ci/run in a fresh clone with an empty HOME, alone: pass, 22 min 13 s"
